@@ -1,0 +1,22 @@
+// Grid macro wrapper
+
+module sram_2048x39 (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic ce,
+  input  logic we,
+  input  logic [10:0] addr,
+  input  logic [38:0] wdata,
+  output logic [38:0] rdata
+);
+
+  fakeram7_2048x39 macro (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
