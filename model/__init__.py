@@ -1,0 +1,1 @@
+# Griffon-CSD reference model
