@@ -1,0 +1,143 @@
+=========================
+Griffon-CSD design review
+=========================
+
+The architecture plan was reviewed before design work against the statement of
+work. Rows 1 to 11 are the findings of that review, and rows 12 to 16 the cases
+of a second review of the refined plan. Every fix is part of the specification
+and the interface. A bench run is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset at beat 4,000 of a subframe. The FFT is not reset and
+       resumes with beat 4,001, which a cleared writer takes as a header. As
+       a configuration it would write samples into a carrier's registers.
+     - high
+     - The FE keeps its packet state through a core reset and discards to the
+       next ``tlast``. Headers carry a marker, and a packet with a wrong
+       marker or length is dropped and counted. How ``in_tready`` falls is
+       settled by row 14.
+     - bench runs core_reset and malformed
+   * - 2
+     - A synchronous reset reaches no register behind a closed clock gate,
+       such as idle lanes 24 to 31 in the last LTE pass at 32 lanes, or a
+       carrier register set that is clocked only on a write.
+     - high
+     - Every clock gate's enable is forced on while its domain is in reset.
+     - four-state reset simulation, bench run core_reset
+   * - 3
+     - At 16 lanes the worst case took 32 x 3,700 + 63 x 820 + 820 + 200 =
+       171,080 cycles against 168,750.
+     - high
+     - NR slots shrink to max(24, NUM_LANES) cycles. The worst case at 16
+       lanes is now 159,980 cycles, report work included.
+     - bench run workload, the model's cycle count at 16 and 36 lanes
+   * - 4
+     - Every SSS subcarrier is a pilot, so a read pair in the SSS symbol gives
+       a lane two pilots in one cycle, and a lane with one adder loses one.
+     - high
+     - The SSS symbol is read one RE a cycle, 24 read cycles an NR slot.
+     - bench run nr_many, SSS metrics equal to the model's
+   * - 5
+     - Sums shifted from lane to lane reach the squarer of lane 31 after 32
+       registers, 36 cycles from sum to mask against a limit of 10.
+     - high
+     - Each metric unit collects sums through a pipelined, arbitrated tree. A
+       lone sum reaches the mask in seven cycles.
+     - RTL assertion on the loop latency, bench run mask_loop
+   * - 6
+     - At 33 lanes identities 32 and 33 share CRS word 16 but fall in two
+       passes. Without a write mask the second write erases the first.
+     - medium
+     - Every metric write is a read-modify-write of the word in the pass gap.
+     - bench run odd_lanes
+   * - 7
+     - The 1,008 SSS metrics take 252 of the NR macro's 256 words, so one pass
+       of 32 SSB-index metrics does not fit.
+     - medium
+     - Only the best SSB index and metric of each NR cell is kept, for at most
+       16 cells in four words.
+     - bench run nr_many
+   * - 8
+     - The history macro keeps old entries through a reset, and a write-back
+       from a subframe accepted before a configuration packet lands after it.
+     - medium
+     - Per-carrier valid bits cleared by ``rst_core_n`` and a configuration
+       generation in each descriptor. Row 15 refines the fix.
+     - bench runs core_reset, config_order and mbsfn
+   * - 9
+     - With beats 101 to 106 in flight when ``grid_tready`` falls, freezing
+       the read pipeline from the east pin in one cycle cannot meet 0.3 ns.
+     - medium
+     - A skid buffer in front of the output register holds every beat in
+       flight. Row 12 settles how the ready inputs are used.
+     - bench run east_stalls
+   * - 10
+     - The middle band is about 18,500 um², and the units placed in it came
+       to about 60% before scan growth while the channels and east strip stood
+       nearly empty.
+     - medium
+     - Two lane clusters move to the east strip, and the floorplan check holds
+       every region under 70% starting density.
+     - first placement run record, density by region
+   * - 11
+     - One M7 clock net of about 200 um from the north pin to the band gives
+       far more than 45 ps of transition, and the grid macros' clock pins lie
+       at the die edges.
+     - medium
+     - ``clk_core`` enters above a pin channel with its root buffer within
+       20 um. Trunks and macro branches run down the channels with a repeater
+       at least every 120 um.
+     - first clock tree run record, trunk layer report and worst clock
+       transition
+   * - 12
+     - With ``grid_tready`` registered, the block sees a stall one cycle
+       late and loads the next beat over one that the demodulator did not
+       take.
+     - high
+     - The unregistered ready loads the output registers, and a registered
+       copy controls read issue only. The skid buffer absorbs the extra beats.
+     - bench run east_stalls
+   * - 13
+     - Detected-CRS flags applied in every pass zero the pilot REs of later
+       LTE identities with the same shift, so a cell is missed or not
+       depending on the pass it falls in, and results change with NUM_LANES.
+     - high
+     - Exclusion is set by pass type. LTE passes exclude guard REs only. NR
+       passes exclude guard and detected-CRS REs, and all of them run after
+       the LTE mask is final.
+     - bench run mask_loop, the model's lane-independence check
+   * - 14
+     - With ``in_tready`` gated asynchronously by the core reset, a reset
+       asserted just before a clk_fe edge changes ``in_tready`` inside the
+       FFT's setup window, so the two sides can disagree on whether a beat
+       moved.
+     - high
+     - ``in_tready`` is a clk_fe register. The FE learns of the core reset
+       through a synchronizer, lowers ``in_tready`` and discards to the next
+       ``tlast``. Beats taken meanwhile are flushed.
+     - bench runs core_reset and reset_min
+   * - 15
+     - A configuration write cleared the carrier's history valid bit, so a
+       subframe accepted before the write but searched after it lost the MBSFN
+       history it was entitled to.
+     - medium
+     - Each carrier's history carries the generation that wrote it, and the
+       valid bits are cleared only by ``rst_core_n``.
+     - bench runs config_order and mbsfn
+   * - 16
+     - A configuration packet cut short by an early ``tlast`` or an FE reset
+       left some of its registers written and others not.
+     - medium
+     - The header carries the write count. Writes are staged and committed
+       only at a ``tlast`` on the last write, and discarded on a mismatch or
+       an FE reset.
+     - bench runs malformed and fe_reset
