@@ -160,13 +160,13 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS, with no power domains or switches.
-Its supply pins are on its M8 and M9 power grid and appear in the LEF view. Static IR drop inside the block is at most 2.5% a rail (15.75 mV at
-0.63 V), measured from the block's supply pins. The block is one level, so
-this whole budget is its own, and the drop of the chip grid up to those pins
-comes on top. The analysis assumes 4.0 mW for each of the 18 grid macros and
-2.5 mW for each of the six metric macros at full access, 87 mW in all. The
-logic's power comes from the activity of the testbench's workload run and is
-not yet measured.
+Its supply pins are on its M8 and M9 power grid and appear in the LEF view.
+Static IR drop inside the block is at most 2.5% a rail (15.75 mV at 0.63 V),
+measured from the block's supply pins. The block is one level, so this whole
+budget is its own, and the drop of the chip grid up to those pins comes on top.
+The analysis assumes 4.0 mW for each of the 18 grid macros and 2.5 mW for each
+of the six metric macros at full access, 87 mW in all. The logic's power comes
+from the activity of the testbench's workload run and is not yet measured.
 
 
 Hand-off views

@@ -24,11 +24,12 @@ A subframe is 14 symbols of 1,200 subcarriers, that is 16,800 REs of 16-bit I
 and Q, sent as one header beat and 8,400 data beats of two REs. Configuration
 packets for the eight carriers travel in-band on the same stream.
 
-``fe_ingress`` accepts the beats on clk_fe, the front-end (FE) clock, and writes them into a 16-entry
-asynchronous FIFO. On the clk_core side, ``ingest_writer`` checks each header,
-keeps the eight carrier register sets, takes a snapshot of the carrier's
-settings into the descriptor of a free grid bank, and writes every RE with
-seven static flag bits into that bank as it arrives.
+``fe_ingress`` accepts the beats on clk_fe, the front-end (FE) clock, and
+writes them into a 16-entry asynchronous FIFO. On the clk_core side,
+``ingest_writer`` checks each header, keeps the eight carrier register sets,
+takes a snapshot of the carrier's settings into the descriptor of a free grid
+bank, and writes every RE with seven static flag bits into that bank as it
+arrives.
 
 While one bank fills, the search core works on the other. ``search_ctrl`` runs
 a sequence of passes. In each pass every one of the NUM_LANES hypothesis lanes
@@ -169,12 +170,13 @@ reads symbol t = 1 in pairs (6 cycles), symbol t = 3 in pairs (6 cycles) and
 the SSS symbol t = 2 one RE a cycle (12 cycles), then idles until the slot has
 ``max(24, NUM_LANES)`` cycles.
 
-Two rules set these schedules. A lane takes one pilot a cycle. The two ports
-of an LTE symbol sit three subcarriers apart and the PBCH DMRS every fourth
+Two rules set these schedules. A lane takes one pilot a cycle. The two ports of
+an LTE symbol sit three subcarriers apart and the PBCH DMRS every fourth
 subcarrier, so an aligned pair never holds two pilots of one lane. Every SSS
-subcarrier is a pilot, so the SSS symbol is read one RE at a time. A metric unit also takes one RB sum a
-cycle, so a slot needs at least NUM_LANES cycles. The LTE slot of 36 cycles
-therefore limits NUM_LANES to 36, and the NR slot grows with NUM_LANES above 24.
+subcarrier is a pilot, so the SSS symbol is read one RE at a time. A metric
+unit also takes one RB sum a cycle, so a slot needs at least NUM_LANES cycles.
+The LTE slot of 36 cycles therefore limits NUM_LANES to 36, and the NR slot
+grows with NUM_LANES above 24.
 
 A pass is its read cycles plus a gap of at most 100 cycles, in which the last
 sums drain, the thresholds are applied, the metrics are written back and the
@@ -185,16 +187,16 @@ is sized in the section Elimination loop.
 Cycle budget
 ------------
 
-The scanner needs eight subframes a millisecond (the statement of work,
-section Function), so a subframe may take 1.35 GHz x 1 ms / 8 = 168,750 clk_core
+The scanner needs eight subframes a millisecond (the statement of work, section
+Function), so a subframe may take 1.35 GHz x 1 ms / 8 = 168,750 clk_core
 cycles. The worst case has an SSB in every subframe, full identity ranges and
 16 NR cells, so every step runs at its largest size.
 
 The report work needs at least 252 cycles, because the history step reads all
 504 identities from the CRS metric macros at two identities a word. The NR
-report step adds at most 20 word reads (16 SSS words and 4 best-SSB words),
-and the header and the trailer one buffer write each. The budget below allows 400 cycles
-for all of it.
+report step adds at most 20 word reads (16 SSS words and 4 best-SSB words), and
+the header and the trailer one buffer write each. The budget below allows 400
+cycles for all of it.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +264,11 @@ and modulation, section Pseudo-random sequence generation)::
    x2(i)    = bit i of c_init, i = 0..30
 
 The x1 sequence does not depend on the identity, so it is generated once and
-broadcast with the REs. For the LTE CRS each lane keeps an x2 state for each pilot symbol and
-advances it by four steps an RB. The seed engine in ``search_ctrl`` computes
-each lane's starting states for the next pass (the 1600-step advance is a
-fixed GF(2) matrix) while the current pass runs, and shifts them into shadow
-registers in the lanes.
+broadcast with the REs. For the LTE CRS each lane keeps an x2 state for each
+pilot symbol and advances it by four steps an RB. The seed engine in
+``search_ctrl`` computes each lane's starting states for the next pass (the
+1600-step advance is a fixed GF(2) matrix) while the current pass runs, and
+shifts them into shadow registers in the lanes.
 
 LTE cell-specific reference signals
 -----------------------------------
@@ -382,8 +384,9 @@ into its holding register and clears the accumulator.
 
 The sum width follows from the largest RB. A QPSK contribution has components
 of at most ``2 x 2^15 = 2^16``, and each of the four RBs at either end of the
-SSB holds nine DMRS pilots (three in each of symbols 1, 2 and 3), so ``|S| <= 9 x 2^16 = 589,824 < 2^21``. LTE port 0 has eight pilots
-an RB and the SSS twelve of at most 2^15, which are smaller.
+SSB holds nine DMRS pilots (three in each of symbols 1, 2 and 3), so
+``|S| <= 9 x 2^16 = 589,824 < 2^21``. LTE port 0 has eight pilots an RB and the
+SSS twelve of at most 2^15, which are smaller.
 
 Metric unit p takes holding register p of every lane, one sum a cycle, and
 computes::
@@ -761,8 +764,8 @@ The clocks are asynchronous. Only these signals cross between them:
      - core to FE
      - 3-stage synchronizers
 
-Every synchronizer is a three-flop ``sync_cell``, and the reset synchronizers
-are ``reset_sync``. A crossing path is constrained to one clk_core period of
+Every signal synchronizer is a three-flop ``sync_cell``, and each reset
+synchronizer is a three-flop ``reset_sync``. A crossing path is constrained to one clk_core period of
 data delay without clock latency, so that the bits of a Gray pointer stay
 within one destination cycle of each other, and has no hold check.
 
@@ -1023,9 +1026,9 @@ registers and room for hold buffers.
        units beside their six macros (pins facing west), ``output_unit``
        against the east pins
 
-The band height is 406 - 2 x 166.6 = 73 um and the strip width is
-313 - 253 = 60 um. At the planned 0.17 um² a cell (13,600 um² for 80,000
-cells) and the planned 1,700 cells a lane at 32 lanes, the band holds about 38,200 cells
+The band height is 406 - 2 x 166.6 = 73 um and the strip width is 313 - 253 =
+60 um. At the planned 0.17 um² a cell (13,600 um² for 80,000 cells) and the
+planned 1,700 cells a lane at 32 lanes, the band holds about 38,200 cells
 (6,500 um², 35%) and the strip about 41,800 cells (7,100 um², 35%). With all
 lanes in the band it would have started at 60% before scan growth. No region
 may start above 70% placement density, and the floorplan check measures each
