@@ -1,0 +1,576 @@
+#!/usr/bin/env python3
+# Test vector generator
+import argparse
+import os
+import shutil
+import sys
+import time
+from dataclasses import dataclass, field
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.checks import lanes_check  # noqa: E402
+from model.engine import run_stream  # noqa: E402
+from model.grid import SUBCARRIERS, SYMBOLS, pack_beats, static_flags, unpack_beats  # noqa: E402
+from model.hexio import write_expected, write_stimulus  # noqa: E402
+from model.search import crs_flag_map, sss_metrics  # noqa: E402
+from model.sequences import (CRS_PORTS, CRS_SYMBOLS, SSS_FIRST, SSS_LENGTH, crs_qpsk,  # noqa: E402
+                             dmrs_places, dmrs_qpsk, sss_table)
+from model.stream import (CONTROL, LTE_RANGE, LTE_THRESHOLD, MBSFN_THRESHOLD,  # noqa: E402
+                          NR_RANGE, NR_THRESHOLD, BANDWIDTH_RBS, REGISTER_RESET, REGISTER_STORED, SSB_POS, TYPE_CONFIG,
+                          TYPE_SUBFRAME, Descriptor, header_word, write_word)
+from model.summary import describe  # noqa: E402
+
+# signal levels, per I or Q component
+CRS_AMPLITUDE = 1600
+
+# Ports 2 and 3 have half the pilots of ports 0 and 1, and the CRS of ports 0
+# and 1 leaves about 0.9 P^2 on every identity of the same v. The boost keeps
+# one threshold between the two.
+PORT23_BOOST = 1.4
+DATA_AMPLITUDE = 500
+MBSFN_DATA_AMPLITUDE = 200
+GUARD_AMPLITUDE = 3000
+NOISE_SIGMA = 30
+SSS_AMPLITUDE = 2500
+DMRS_AMPLITUDE = 2500
+PSS_AMPLITUDE = 2500
+SAMPLE_LIMIT = 1 << 14
+
+# thresholds that separate the levels above, LTE for 100 RBs
+LTE_LEVEL = 5_000_000
+MBSFN_LEVEL = 500_000
+NR_LEVEL = 1_500_000
+
+PORT_CODE = {1: 0, 2: 1, 4: 2}
+CODE_PORTS = {0: 1, 1: 2, 2: 4}
+
+
+def lte_level(bandwidth=5):
+    return LTE_LEVEL * BANDWIDTH_RBS[bandwidth] // 100
+
+
+def control(lte=1, nr=1, cfi=1, bandwidth=5):
+    return lte | nr << 1 | cfi << 2 | bandwidth << 4
+
+
+def span(first, last):
+    return first | last << 16
+
+
+def ssb_position(rb, symbol):
+    return rb | symbol << 8
+
+
+@dataclass
+class LteCell:
+    identity: int
+    ports: int = 1
+    mbsfn: bool = False
+    amplitude: int = CRS_AMPLITUDE
+
+
+@dataclass
+class NrCell:
+    identity: int
+    ssb_index: int = 0
+    amplitude: int = SSS_AMPLITUDE
+    dmrs_amplitude: int = DMRS_AMPLITUDE
+
+
+@dataclass
+class Expect:
+    lte: dict = field(default_factory=dict)
+    nr: dict = field(default_factory=dict)
+    mbsfn: int = 0
+    nr_total: int = None
+    ssb_checked: bool = True
+    note: str = ""
+
+
+def qpsk(rng, shape):
+    return (1 - 2 * rng.integers(0, 2, shape)) + 1j * (1 - 2 * rng.integers(0, 2, shape))
+
+
+def pss_pattern():
+    # use the NR PSS of N2 = 0 as the fixed PSS
+    x = [0, 1, 1, 0, 1, 1, 1]
+    for i in range(SSS_LENGTH - 7):
+        x.append(x[i + 4] ^ x[i])
+    return 1 - 2 * np.array(x[:SSS_LENGTH])
+
+
+def synthesize(rng, descriptor, lte_cells=(), nr_cells=()):
+    """Return I and Q of one subframe with the given cells planted."""
+    mbsfn = any(cell.mbsfn for cell in lte_cells)
+
+    # fill data, quieter in an MBSFN region
+    level = np.full((SYMBOLS, 1), float(DATA_AMPLITUDE))
+    if mbsfn:
+        level[2:] = MBSFN_DATA_AMPLITUDE
+    grid = qpsk(rng, (SYMBOLS, SUBCARRIERS)) * level
+
+    # put strong junk outside the carrier bandwidth
+    outside = static_flags(descriptor)[0]
+    grid[outside] = qpsk(rng, int(outside.sum())) * GUARD_AMPLITUDE
+
+    # add the CRS of every LTE cell
+    pilots = np.zeros((SYMBOLS, SUBCARRIERS), dtype=complex)
+    used = np.zeros((SYMBOLS, SUBCARRIERS), dtype=bool)
+    m = np.arange(200)
+    for cell in lte_cells:
+        phase = np.exp(2j * np.pi * rng.random())
+        for l in CRS_SYMBOLS:
+            if cell.mbsfn and l >= 2:
+                continue
+            a, b = crs_qpsk(descriptor.subframe, l)
+            for port, offset in CRS_PORTS[l]:
+                if port >= cell.ports:
+                    continue
+                k = 6 * m + (cell.identity + offset) % 6
+                amplitude = cell.amplitude * (PORT23_BOOST if port >= 2 else 1)
+                pilots[l, k] += amplitude * (a[cell.identity] + 1j * b[cell.identity]) * phase
+                used[l, k] = True
+    grid[used] = 0
+    grid += pilots
+
+    # build the SSB of every NR cell
+    if descriptor.ssb and nr_cells:
+        content = np.zeros((4, 240), dtype=complex)
+        content[0, SSS_FIRST:SSS_FIRST + SSS_LENGTH] = PSS_AMPLITUDE * pss_pattern()
+        d = sss_table()
+        for cell in nr_cells:
+            phase = np.exp(2j * np.pi * rng.random())
+            content[2, SSS_FIRST:SSS_FIRST + SSS_LENGTH] += cell.amplitude * d[cell.identity] * phase
+            a, b = dmrs_qpsk([(cell.identity, cell.ssb_index)])
+            places = dmrs_places(cell.identity % 4)
+            for index, (t, kk) in enumerate(places):
+                content[t, kk] += cell.dmrs_amplitude * (a[0, index] + 1j * b[0, index]) * phase
+            pbch = np.zeros((4, 240), dtype=bool)
+            pbch[1, :] = True
+            pbch[3, :] = True
+            pbch[2, :48] = True
+            pbch[2, 192:] = True
+            for t, kk in places:
+                pbch[t, kk] = False
+            content[pbch] += qpsk(rng, int(pbch.sum())) * cell.dmrs_amplitude * phase
+        l = descriptor.ssb_symbol + np.arange(4)[:, None]
+        k = 12 * descriptor.ssb_rb + np.arange(240)[None, :]
+        grid[l, k] = np.where(used[l, k], grid[l, k], 0) + content
+
+    # add noise and round
+    grid += NOISE_SIGMA * (rng.standard_normal(grid.shape) + 1j * rng.standard_normal(grid.shape))
+    i_part = np.rint(grid.real).astype(np.int64)
+    q_part = np.rint(grid.imag).astype(np.int64)
+    peak = max(np.abs(i_part).max(), np.abs(q_part).max())
+    if peak >= SAMPLE_LIMIT:
+        raise ValueError(f"sample {peak} is not well inside 16 bits")
+    return i_part, q_part
+
+
+class Case:
+    def __init__(self, name, seed, purpose):
+        self.name = name
+        self.purpose = purpose
+        self.rng = np.random.default_rng(seed)
+        self.beats = []
+        self.expects = []
+        self.registers = [list(REGISTER_RESET) for _ in range(8)]
+        self.generation = [0] * 8
+        self.checks = []
+
+    def packet(self, words, tlast=True):
+        """Append beats with tlast on the last one, or on none."""
+        for position, word in enumerate(words):
+            self.beats.append((int(tlast and position == len(words) - 1), word))
+
+    def config(self, carrier, writes):
+        """Append a legal configuration and track its commit."""
+        words = [header_word(TYPE_CONFIG, carrier, writes=len(writes))]
+        words += [write_word(address, value) for address, value in writes]
+        self.packet(words)
+        for address, value in writes:
+            self.registers[carrier][address] = value & REGISTER_STORED[address]
+        self.generation[carrier] = (self.generation[carrier] + 1) & 0xF
+
+    def descriptor(self, carrier, frame, subframe, ssb):
+        return Descriptor(carrier, frame, subframe, ssb, tuple(self.registers[carrier]), self.generation[carrier])
+
+    def grid(self, carrier, frame, subframe, ssb, lte=(), nr=()):
+        return synthesize(self.rng, self.descriptor(carrier, frame, subframe, ssb), lte, nr)
+
+    def subframe(self, carrier, frame, subframe, ssb=1, lte=(), nr=(), expect=None, grid=None):
+        """Append a legal subframe and what the search must find in it."""
+        i_part, q_part = grid if grid is not None else self.grid(carrier, frame, subframe, ssb, lte, nr)
+        header = header_word(TYPE_SUBFRAME, carrier, frame, subframe, ssb)
+        self.packet([header] + pack_beats(i_part, q_part))
+        if expect is None:
+            expect = self.plain_expect(carrier, ssb, lte, nr)
+        self.expects.append((expect, lte, nr))
+
+    def plain_expect(self, carrier, ssb, lte, nr):
+        d = self.descriptor(carrier, 0, 0, ssb)
+        expect = Expect()
+        if d.lte_searched:
+            expect.lte = {c.identity: (0, PORT_CODE[c.ports]) for c in lte
+                          if not c.mbsfn and d.lte_first <= c.identity <= d.lte_last}
+        if d.nr_searched:
+            expect.nr = {c.identity: c.ssb_index for c in nr if d.nr_first <= c.identity <= d.nr_last}
+        return expect
+
+    def noise_body(self, count):
+        words = self.rng.integers(0, 1 << 63, count, dtype=np.int64)
+        return [int(w) for w in words]
+
+
+def check_expectations(case, run):
+    """Compare what the model found with what was planted; return problems."""
+    problems = []
+    if len(run.results) != len(case.expects):
+        return [f"{len(run.results)} subframes searched, {len(case.expects)} expected"]
+    for number, (result, (expect, lte, nr)) in enumerate(zip(run.results, case.expects)):
+        where = f"subframe {number}"
+        d = result.descriptor
+        found = {(b >> 50) & 0x1FF: ((b >> 61) & 1, (b >> 59) & 3) for b in result.lte_entries}
+        if found != expect.lte:
+            problems.append(f"{where}: LTE {found} against {expect.lte}")
+        detected = sum(1 for mbsfn, _ in expect.lte.values() if not mbsfn)
+        if d.lte_searched and result.lte_total != detected:
+            problems.append(f"{where}: lte_total {result.lte_total} against {detected}")
+        if result.mbsfn_declared != expect.mbsfn:
+            problems.append(f"{where}: mbsfn {result.mbsfn_declared} against {expect.mbsfn}")
+
+        # compare the CRS mask with the detected cells
+        wanted = np.zeros((4, 6), dtype=bool)
+        for identity, (mbsfn, code) in expect.lte.items():
+            if not mbsfn:
+                wanted[:CODE_PORTS[code], identity % 6] = True
+        if d.lte_searched and not np.array_equal(result.crs_full, wanted):
+            problems.append(f"{where}: CRS mask {result.crs_full.astype(int).tolist()}")
+
+        # compare the NR list
+        listed = {(b >> 52) & 0x3FF: (b >> 49) & 7 for b in result.nr_entries}
+        if expect.nr_total is not None:
+            if result.nr_total != expect.nr_total or len(listed) != min(16, expect.nr_total):
+                problems.append(f"{where}: nr_total {result.nr_total}, list {len(listed)}")
+        elif set(listed) != set(expect.nr):
+            problems.append(f"{where}: NR {sorted(listed)} against {sorted(expect.nr)}")
+        elif expect.ssb_checked and listed != expect.nr:
+            problems.append(f"{where}: SSB indices {listed} against {expect.nr}")
+    return problems
+
+
+def margins(case, run):
+    """Return the worst planted and unplanted metrics over the thresholds."""
+    planted_low = []
+    unplanted_high = []
+    for result, (expect, lte, nr) in zip(run.results, case.expects):
+        d = result.descriptor
+        if d.lte_searched and result.lte_m is not None:
+            for column, identity in enumerate(result.lte_ids):
+                if identity in expect.lte and not expect.lte[identity][0]:
+                    ports = CODE_PORTS[expect.lte[identity][1]]
+                    planted_low.append(min(result.lte_m[:ports, column]) / d.lte_threshold)
+                else:
+                    unplanted_high.append(max(result.lte_m[:, column]) / d.lte_threshold)
+        if d.nr_searched and result.nr_m is not None and expect.nr_total is None:
+            for identity, metric in zip(result.nr_ids, result.nr_m):
+                (planted_low if identity in expect.nr else unplanted_high).append(metric / d.nr_threshold)
+    return (min(planted_low) if planted_low else None, max(unplanted_high) if unplanted_high else None)
+
+
+def case_smoke(seed):
+    case = Case("smoke", seed, "one short subframe search for quick runs")
+    case.config(0, [(CONTROL, control(cfi=1)), (LTE_RANGE, span(0, 31)), (NR_RANGE, span(0, 31)),
+                    (SSB_POS, ssb_position(10, 7)), (LTE_THRESHOLD, LTE_LEVEL),
+                    (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)])
+    case.subframe(0, 1, 3, 1, lte=[LteCell(11, 2)], nr=[NrCell(20, 3)])
+    return case
+
+
+def case_workload(seed):
+    case = Case("workload", seed, "4 subframes on 3 carriers with an SSB in every subframe")
+    setups = {
+        0: [(CONTROL, control(cfi=2, bandwidth=5)), (LTE_RANGE, span(0, 503)), (NR_RANGE, span(0, 63)),
+            (SSB_POS, ssb_position(40, 3))],
+        1: [(CONTROL, control(cfi=1, bandwidth=3)), (LTE_RANGE, span(200, 263)), (NR_RANGE, span(300, 363)),
+            (SSB_POS, ssb_position(20, 8))],
+        2: [(CONTROL, control(cfi=3, bandwidth=4)), (LTE_RANGE, span(0, 40)), (NR_RANGE, span(900, 963)),
+            (SSB_POS, ssb_position(45, 0))],
+    }
+    for carrier, writes in setups.items():
+        bandwidth = (writes[0][1] >> 4) & 7
+        case.config(carrier, writes + [(LTE_THRESHOLD, lte_level(bandwidth)), (MBSFN_THRESHOLD, MBSFN_LEVEL),
+                                       (NR_THRESHOLD, NR_LEVEL)])
+    cells = {
+        0: ([LteCell(101, 2), LteCell(250, 1), LteCell(402, 4)], [12, 45]),
+        1: ([LteCell(210, 2), LteCell(257, 1)], [310, 333]),
+        2: ([LteCell(7, 4), LteCell(20, 2)], [901, 950]),
+    }
+    for subframe in range(4):
+        for carrier, (lte, nr_ids) in cells.items():
+            nr = [NrCell(n, (subframe + carrier + j) % 8) for j, n in enumerate(nr_ids)]
+            case.subframe(carrier, 100, subframe, 1, lte=lte, nr=nr)
+    return case
+
+
+def case_config_order(seed):
+    case = Case("config_order", seed, "configuration between subframes, generation change and reset values")
+    lte_setup = [(LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)]
+
+    # carrier 0 searches long enough for carrier 3 to wait
+    case.config(0, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(0, 255))] + lte_setup)
+    case.config(3, [(CONTROL, control()), (LTE_RANGE, span(100, 163)), (NR_RANGE, span(0, 31)),
+                    (SSB_POS, ssb_position(30, 3))] + lte_setup)
+    case.subframe(0, 7, 0, 0, lte=[LteCell(30, 2)])
+    case.subframe(3, 7, 4, 1, lte=[LteCell(130, 2)], nr=[NrCell(7, 1)])
+
+    # reconfigure carrier 3 while its subframe waits
+    case.config(3, [(LTE_RANGE, span(96, 159)), (NR_THRESHOLD, 0x7FFF_FFFF)])
+    case.subframe(3, 7, 5, 1, lte=[LteCell(130, 2, mbsfn=True)], nr=[NrCell(7, 1)],
+                  expect=Expect(note="history of an older generation is not used; new NR threshold"))
+
+    # change carrier 0 between its subframes
+    case.config(0, [(CONTROL, control(nr=0, cfi=3, bandwidth=3)), (LTE_THRESHOLD, lte_level(3))])
+    case.subframe(0, 7, 1, 0, lte=[LteCell(30, 2)])
+
+    # search carriers at reset values
+    case.subframe(5, 7, 2, 1, lte=[LteCell(40, 2)], nr=[NrCell(9, 0)],
+                  expect=Expect(note="carrier never configured"))
+    case.config(6, [(CONTROL, control(nr=0)), (LTE_RANGE, span(0, 31))])
+    case.subframe(6, 7, 3, 0, lte=[LteCell(12, 2)], expect=Expect(note="thresholds at reset"))
+
+    # wrap the generation of carrier 2 after 16 commits
+    case.config(2, [(CONTROL, control(nr=0)), (LTE_RANGE, span(64, 95)), (LTE_THRESHOLD, 0),
+                    (MBSFN_THRESHOLD, MBSFN_LEVEL), (LTE_THRESHOLD, LTE_LEVEL)])
+    case.subframe(2, 8, 0, 0, lte=[LteCell(70, 2)])
+    for _ in range(16):
+        case.config(2, [(MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(2, 8, 1, 0, lte=[LteCell(70, 2, mbsfn=True)],
+                  expect=Expect(lte={70: (1, 1)}, mbsfn=1, note="generation wrapped to the same value"))
+    case.config(2, [(MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(2, 8, 2, 0, lte=[LteCell(70, 2, mbsfn=True)],
+                  expect=Expect(note="generation changed"))
+    return case
+
+
+def case_malformed(seed):
+    case = Case("malformed", seed, "every packet error, each followed by good packets")
+    case.config(1, [(CONTROL, control()), (LTE_RANGE, span(0, 31)), (NR_RANGE, span(0, 31)),
+                    (SSB_POS, ssb_position(50, 4)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
+                    (NR_THRESHOLD, NR_LEVEL)])
+    lte = [LteCell(9, 2)]
+    nr = [NrCell(25, 6)]
+    case.subframe(1, 3, 0, 1, lte=lte, nr=nr)
+    zero_threshold = write_word(LTE_THRESHOLD, 0)
+
+    # bad headers
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1, marker=0x6C5C)] + case.noise_body(20))
+    case.packet([header_word(0, 1, 3, 1, 1)] + case.noise_body(5))
+    case.packet([header_word(3, 1, 3, 1, 1)] + case.noise_body(5))
+    i_part, q_part = case.grid(1, 3, 1, 1, lte, nr)
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 12, 1)] + pack_beats(i_part, q_part))
+    case.packet([header_word(TYPE_CONFIG, 1, writes=0), zero_threshold])
+    case.packet([header_word(TYPE_CONFIG, 1, writes=17)] + [zero_threshold] * 17)
+
+    # wrong lengths and addresses
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1)] + pack_beats(i_part, q_part)[:100])
+    case.packet([header_word(TYPE_CONFIG, 1, writes=3)] + [zero_threshold] * 4)
+    case.packet([header_word(TYPE_CONFIG, 1, writes=4)] + [zero_threshold] * 2)
+    case.packet([header_word(TYPE_CONFIG, 1, writes=2), zero_threshold, write_word(7, 0)])
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1)])
+    case.packet([header_word(TYPE_CONFIG, 1, writes=1)])
+
+    # the generation must be unchanged, so the cell is an MBSFN survivor
+    case.subframe(1, 3, 1, 1, lte=[LteCell(9, 2, mbsfn=True)], nr=nr,
+                  expect=Expect(lte={9: (1, 1)}, nr={25: 6}, mbsfn=1, note="no dropped configuration committed"))
+
+    # a missing tlast swallows the next configuration
+    i_part, q_part = case.grid(1, 3, 2, 1, lte, nr)
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 2, 1)] + pack_beats(i_part, q_part), tlast=False)
+    case.packet([header_word(TYPE_CONFIG, 1, writes=1), write_word(CONTROL, 0)])
+    case.subframe(1, 3, 3, 1, lte=lte, nr=nr)
+    case.final_drops = 13
+    return case
+
+
+def case_mbsfn(seed):
+    case = Case("mbsfn", seed, "MBSFN survivors and their control-region CRS")
+    for carrier in (4, 7):
+        case.config(carrier, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(0, 47)),
+                              (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(4, 20, 0, 0, lte=[LteCell(17, 2), LteCell(40, 4)])
+    case.subframe(7, 20, 0, 0)
+    case.subframe(4, 20, 1, 0, lte=[LteCell(17, 2, mbsfn=True), LteCell(40, 4, mbsfn=True)],
+                  expect=Expect(lte={17: (1, 1), 40: (1, 2)}, mbsfn=1))
+    case.subframe(7, 20, 1, 0, lte=[LteCell(17, 2, mbsfn=True)], expect=Expect(note="no survivor on carrier 7"))
+    case.subframe(4, 20, 2, 0, lte=[LteCell(17, 2)], expect=Expect(lte={17: (0, 1)}, note="cell 40 gone"))
+    case.subframe(4, 20, 3, 0, lte=[LteCell(17, 2, mbsfn=True)], expect=Expect(lte={17: (1, 1)}, mbsfn=1))
+    return case
+
+
+def case_nr_many(seed):
+    case = Case("nr_many", seed, "more than 16 NR cells, and more than one SSB-index pass")
+    case.config(1, [(CONTROL, control(lte=0)), (NR_RANGE, span(0, 63)), (SSB_POS, ssb_position(30, 6)),
+                    (NR_THRESHOLD, NR_LEVEL)])
+
+    # plant 24 cells and set the threshold so that 20 identities pass
+    identities = sorted(case.rng.choice(64, 24, replace=False).tolist())
+    nr = [NrCell(n, n % 8, 600, 600) for n in identities]
+    descriptor = case.descriptor(1, 5, 0, 1)
+    grid = case.grid(1, 5, 0, 1, nr=nr)
+    keep = ~static_flags(descriptor)[0]
+    ranked = sorted(sss_metrics(grid[0], grid[1], keep, descriptor, list(range(64))).tolist(), reverse=True)
+    threshold = (ranked[19] + ranked[20]) // 2 + 1
+    case.config(1, [(NR_THRESHOLD, threshold)])
+    case.subframe(1, 5, 0, 1, nr=nr, grid=grid,
+                  expect=Expect(nr_total=20, note="list cut at 16, nr_total 20"))
+
+    # six cells need two SSB-index passes at 32 lanes
+    nr, grid, threshold = separable_cells(case, 1, 5, 1, 6, 64)
+    case.config(1, [(NR_THRESHOLD, threshold)])
+    case.subframe(1, 5, 1, 1, nr=nr, grid=grid)
+    return case
+
+
+def separable_cells(case, carrier, frame, subframe, count, identities):
+    """Draw NR cell sets until one threshold separates them from the other identities."""
+    descriptor = case.descriptor(carrier, frame, subframe, 1)
+    keep = ~static_flags(descriptor)[0]
+    for _ in range(50):
+        chosen = sorted(case.rng.choice(identities, count, replace=False).tolist())
+        nr = [NrCell(n, int(case.rng.integers(0, 8)), 1500, 1500) for n in chosen]
+        grid = case.grid(carrier, frame, subframe, 1, nr=nr)
+        metrics = sss_metrics(grid[0], grid[1], keep, descriptor, list(range(identities)))
+        planted = min(metrics[chosen])
+        other = max(np.delete(metrics, chosen))
+        if planted > 1.5 * other:
+            return nr, grid, int(np.sqrt(float(planted) * float(other)))
+    raise RuntimeError("no separable NR cell set found")
+
+
+def case_mask_loop(seed):
+    case = Case("mask_loop", seed, "CRS found in the last LTE pass masks the SSS of the NR passes")
+    case.config(2, [(CONTROL, control()), (LTE_RANGE, span(0, 63)), (NR_RANGE, span(288, 319)),
+                    (SSB_POS, ssb_position(40, 2)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
+                    (NR_THRESHOLD, 700_000)])
+    case.subframe(2, 9, 0, 1, lte=[LteCell(50, 2)], nr=[NrCell(300, 2, 3500, 3000)])
+    case.config(2, [(SSB_POS, ssb_position(40, 6))])
+    case.subframe(2, 9, 1, 1, lte=[LteCell(53, 4)], nr=[NrCell(301, 5, 3500, 3000)])
+    case.checks.append(check_exclusion_matters)
+    return case
+
+
+def check_exclusion_matters(case, run):
+    """The SSS metric of each planted cell must change without the CRS exclusion."""
+    problems = []
+    for result, (expect, lte, nr) in zip(run.results, case.expects):
+        d = result.descriptor
+        packet = run.packets[result.packet_index]
+        i_part, q_part = unpack_beats(packet.beats[1:])
+        guard = static_flags(d)[0]
+        masked = ~guard & ~crs_flag_map(result.crs_full, result.crs_ctrl)
+        for cell in nr:
+            with_mask = sss_metrics(i_part, q_part, masked, d, [cell.identity])[0]
+            without = sss_metrics(i_part, q_part, ~guard, d, [cell.identity])[0]
+            if with_mask == without:
+                problems.append(f"SSS metric of {cell.identity} does not depend on the CRS mask")
+    return problems
+
+
+def case_odd_lanes(seed):
+    case = Case("odd_lanes", seed, "ranges off word boundaries for read-modify-write")
+    for carrier in (6, 2):
+        case.config(carrier, [(CONTROL, control()), (LTE_RANGE, span(33, 97)), (NR_RANGE, span(5, 70)),
+                              (SSB_POS, ssb_position(60, 7)), (LTE_THRESHOLD, LTE_LEVEL),
+                              (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)])
+
+    # use two carriers so that the first cells leave no survivors beside the second
+    case.subframe(6, 11, 0, 1, lte=[LteCell(97, 1), LteCell(71, 2), LteCell(36, 1)],
+                  nr=[NrCell(5, 4), NrCell(38, 1), NrCell(70, 7)])
+    case.subframe(2, 11, 5, 1, lte=[LteCell(33, 2), LteCell(64, 1), LteCell(89, 4)],
+                  nr=[NrCell(6, 0), NrCell(69, 3)])
+    return case
+
+
+CASES = (case_smoke, case_workload, case_config_order, case_malformed, case_mbsfn, case_nr_many,
+         case_mask_loop, case_odd_lanes)
+
+
+def folder_size(path):
+    return sum(os.path.getsize(os.path.join(root, name)) for root, _, names in os.walk(path) for name in names)
+
+
+def build(maker, seed, out):
+    started = time.time()
+    case = maker(seed)
+    run = run_stream(case.beats, 32)
+    problems = check_expectations(case, run)
+    for check in case.checks:
+        problems += check(case, run)
+    expected_drops = getattr(case, "final_drops", 0)
+    if run.drops != expected_drops:
+        problems.append(f"{run.drops} drops against {expected_drops}")
+    if run.notes:
+        problems += run.notes
+
+    # write the vectors and a readable summary
+    folder = os.path.join(out, case.name)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    write_stimulus(os.path.join(folder, "stim.hex"), case.beats)
+    write_expected(run, folder)
+    with open(os.path.join(folder, "summary.txt"), "w") as handle:
+        handle.write(f"{case.name}: {case.purpose}\n")
+        for number, (expect, _, _) in enumerate(case.expects):
+            if expect.note:
+                handle.write(f"subframe {number}: {expect.note}\n")
+        handle.write("\n".join(describe(run)) + "\n")
+
+    low, high = margins(case, run)
+    margin_text = ""
+    if low is not None and high is not None:
+        margin_text = f", weakest planted {low:.2f} T, strongest other {high:.2f} T"
+    print(f"{case.name}: {len(run.results)} subframes, {len(case.beats)} beats, {run.drops} drops, "
+          f"{folder_size(folder) / 1e6:.2f} MB, {time.time() - started:.1f} s{margin_text}")
+    for problem in problems:
+        print(f"  FAIL {problem}")
+    return case, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test vectors in tests/cases.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--skip-lanes", action="store_true", help="skip the NUM_LANES comparison")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    failed = 0
+    built = []
+    for number, maker in enumerate(CASES):
+        name = maker.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        case, problems = build(maker, arguments.seed + number, arguments.out)
+        failed += bool(problems)
+        built.append(case)
+
+    # compare every case at several lane counts
+    if not arguments.skip_lanes:
+        for case in built:
+            count, _ = lanes_check(case.beats, name=case.name)
+            failed += bool(count)
+
+    total = len(built) * (1 if arguments.skip_lanes else 2)
+    print(f"tests/cases {folder_size(arguments.out) / 1e6:.2f} MB in {time.time() - started:.0f} s")
+    print(f"generator: {total - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
