@@ -297,6 +297,8 @@ def report(path, results, kit):
              f"Stock kit: {kit}",
              f"Limits: maximum transition {number(DATA_LIMIT_PS)} ps on data pins, "
              f"{number(CLOCK_LIMIT_PS)} ps on clock pins and gated clock outputs",
+             "Pins without a limit of their own take the library default. "
+             "Kept counts stock limits already at or below the grade.",
              f"Libraries: {len(results)}, limits changed: {total_changed}, "
              f"all tighter: {'yes' if all(row[7] == 'yes' for row in change_rows) else 'NO'}",
              "", "Summary by library", ""]
@@ -336,12 +338,15 @@ def main():
     print(f"grade: {action} {len(jobs)} libraries from {kit} with {options.jobs} jobs", flush=True)
     results = []
     faults = []
-    with ProcessPoolExecutor(max_workers=options.jobs) as pool:
-        for result in pool.map(process, jobs):
-            library, rows, library_faults, seconds, summary = result
-            results.append(result)
-            faults += library_faults
-            print(f"grade: {library}: {len(rows)} limits changed ({seconds:.1f} s)", flush=True)
+    try:
+        with ProcessPoolExecutor(max_workers=options.jobs) as pool:
+            for result in pool.map(process, jobs):
+                library, rows, library_faults, seconds, summary = result
+                results.append(result)
+                faults += library_faults
+                print(f"grade: {library}: {len(rows)} limits changed ({seconds:.1f} s)", flush=True)
+    except (LibertyError, OSError, ValueError) as error:
+        sys.exit(f"grade: FAIL {error}")
 
     # Write the report
     report_path = os.path.join(options.out, "grade_report.txt")
