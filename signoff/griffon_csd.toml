@@ -18,10 +18,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+lib = { slow = "build/grade/lib/fakeram7_2048x39.lib", typical = "build/grade/lib/fakeram7_2048x39.lib", fast = "build/grade/lib/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/grade/lib/fakeram_256x64.lib", typical = "build/grade/lib/fakeram_256x64.lib", fast = "build/grade/lib/fakeram_256x64.lib" }
 
 # scan is stitched in layout
 [[inserted]]
@@ -29,3 +31,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped and stitched after synthesis"
+
+# graded Liberty from flow/grade.py
+[[corner]]
+name = "SS"
+role = "slow"
+lib = "build/grade/lib/asap7sc7p5t_*_SS_*.lib*"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = "build/grade/lib/asap7sc7p5t_*_TT_*.lib*"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = "build/grade/lib/asap7sc7p5t_*_FF_*.lib*"
+
+# budgets of the specification that the limits leave out
+[[timing.port]]
+name = "in_tready"
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*_tready"
+input_ns = [0.0, 0.3]
+
+# shift mode keeps the functional budgets
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "grid_*"
+modes = ["shift"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
