@@ -1,0 +1,835 @@
+// Griffon-CSD testbench
+
+`timescale 1ns/1ps
+
+module griffon_tb;
+
+  localparam real FE_PERIOD_NS = 2.0345;
+  localparam int STIMULUS_DEPTH = 1 << 18;
+  localparam int GRID_DEPTH = 1 << 18;
+  localparam int REPORT_DEPTH = 1 << 13;
+  localparam int RESULT_DEPTH = 1 << 10;
+  localparam int PARAMETER_COUNT = 10;
+  localparam int EXTRA_BASE = STIMULUS_DEPTH - 64;
+  localparam int GRID_PACKET_BEATS = 8400;
+  localparam int RESET_MIN_FE_CYCLES = 16;
+  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int ERROR_LIMIT = 40;
+  localparam int DRAIN_CYCLES = 2000;
+
+  localparam logic [2:0] READY_ALWAYS = 3'd0;
+  localparam logic [2:0] READY_RARE = 3'd1;
+  localparam logic [2:0] READY_RANDOM = 3'd2;
+  localparam logic [2:0] READY_BURSTS = 3'd3;
+  localparam logic [2:0] READY_PACKET_START = 3'd4;
+  localparam logic [2:0] READY_MIXED = 3'd5;
+
+  // Ports
+  logic        clk_core;
+  logic        clk_fe;
+  logic        rst_core_n;
+  logic        rst_fe_n;
+  logic [63:0] in_tdata;
+  logic        in_tvalid;
+  logic        in_tlast;
+  wire         in_tready;
+  wire  [71:0] grid_tdata;
+  wire         grid_tvalid;
+  wire         grid_tlast;
+  wire         grid_tready;
+  wire  [63:0] rpt_tdata;
+  wire         rpt_tvalid;
+  wire         rpt_tlast;
+  wire         rpt_tready;
+  logic        scan_en;
+  logic [11:0] scan_in;
+  wire  [11:0] scan_out;
+
+  griffon_csd dut (
+    .clk_core    (clk_core),
+    .clk_fe      (clk_fe),
+    .rst_core_n  (rst_core_n),
+    .rst_fe_n    (rst_fe_n),
+    .in_tdata    (in_tdata),
+    .in_tvalid   (in_tvalid),
+    .in_tlast    (in_tlast),
+    .in_tready   (in_tready),
+    .grid_tdata  (grid_tdata),
+    .grid_tvalid (grid_tvalid),
+    .grid_tlast  (grid_tlast),
+    .grid_tready (grid_tready),
+    .rpt_tdata   (rpt_tdata),
+    .rpt_tvalid  (rpt_tvalid),
+    .rpt_tlast   (rpt_tlast),
+    .rpt_tready  (rpt_tready),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_folder;
+  int    seed;
+  real   core_period_ns;
+
+  // East ready sources
+  logic [2:0]  grid_ready_mode;
+  logic [2:0]  report_ready_mode;
+  logic        grid_hold_low;
+  logic        report_hold_low;
+  logic [31:0] grid_ready_seed;
+  logic [31:0] report_ready_seed;
+
+  ready_source grid_ready_source (
+    .clk      (clk_core),
+    .mode     (grid_ready_mode),
+    .seed     (grid_ready_seed),
+    .hold_low (grid_hold_low),
+    .valid    (grid_tvalid),
+    .last     (grid_tlast),
+    .ready    (grid_tready)
+  );
+
+  ready_source report_ready_source (
+    .clk      (clk_core),
+    .mode     (report_ready_mode),
+    .seed     (report_ready_seed),
+    .hold_low (report_hold_low),
+    .valid    (rpt_tvalid),
+    .last     (rpt_tlast),
+    .ready    (rpt_tready)
+  );
+
+  // Handshake monitors
+  logic monitors_enable;
+  wire  monitors_active = monitors_enable && rst_core_n === 1'b1;
+  int   grid_protocol_errors;
+  int   report_protocol_errors;
+
+  stream_monitor #(.WIDTH(72), .GAPLESS(1'b1), .NAME("grid")) grid_monitor (
+    .clk    (clk_core),
+    .enable (monitors_active),
+    .valid  (grid_tvalid),
+    .ready  (grid_tready),
+    .last   (grid_tlast),
+    .data   (grid_tdata),
+    .errors (grid_protocol_errors)
+  );
+
+  stream_monitor #(.WIDTH(64), .GAPLESS(1'b0), .NAME("report")) report_monitor (
+    .clk    (clk_core),
+    .enable (monitors_active),
+    .valid  (rpt_tvalid),
+    .ready  (rpt_tready),
+    .last   (rpt_tlast),
+    .data   (rpt_tdata),
+    .errors (report_protocol_errors)
+  );
+
+  // Case vectors
+  logic [64:0] stimulus [0:STIMULUS_DEPTH-1];
+  logic [72:0] grid_expected [0:GRID_DEPTH-1];
+  logic [64:0] report_expected [0:REPORT_DEPTH-1];
+  logic [31:0] drop_expected [0:RESULT_DEPTH-1];
+  logic [31:0] case_parameters [0:PARAMETER_COUNT-1];
+  string       case_name;
+  int          stimulus_count;
+  int          packet_count;
+  int          result_count;
+  int          grid_count;
+  int          report_count;
+
+  // Checker state
+  logic     compare_enable;
+  logic     outputs_armed;
+  int       grid_index;
+  int       report_index;
+  int       report_packet;
+  int       report_packet_beat;
+  int       grid_errors;
+  int       report_errors;
+  int       rule_errors;
+  longint   core_cycle;
+  longint   progress_cycle;
+  longint   first_release_cycle;
+  longint   last_output_cycle;
+  int       core_reset_core_edges;
+  int       core_reset_fe_edges;
+  logic     report_seen_valid;
+  longint   report_start_cycle [0:RESULT_DEPTH-1];
+  int       report_starts;
+  int       drop_offset;
+
+  logic     run_completed;
+
+  // Driver state
+  logic     driver_in_packet;
+  logic     driver_busy;
+  logic     core_reset_cut;
+  logic     fe_reset_cut;
+  int       accepted_beats;
+  int       phase_accepted;
+  int       gap_rate;
+  logic [31:0] random_state;
+
+  // Generic random numbers
+  function automatic int draw(int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % 32'(range));
+  endfunction
+
+  function automatic int total_errors();
+    return grid_errors + report_errors + rule_errors + grid_protocol_errors + report_protocol_errors;
+  endfunction
+
+  task automatic rule_error(string text);
+    rule_errors = rule_errors + 1;
+    if (rule_errors <= 10) $display("ERROR cycle %0d %s", core_cycle, text);
+  endtask
+
+  task automatic abort_run(string text);
+    rule_error(text);
+    $finish;
+  endtask
+
+  // Print the verdict last
+  final begin
+    $display("checked %0d grid beats and %0d report beats of case %s, %0d input beats accepted",
+             grid_index, report_index, case_name, accepted_beats);
+    $display("errors: grid data %0d, report data %0d, grid handshake %0d, report handshake %0d, rules %0d",
+             grid_errors, report_errors, grid_protocol_errors, report_protocol_errors, rule_errors);
+    if (!run_completed) $display("the run did not reach its end");
+    if (run_completed && total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+  end
+
+  // Clocks
+  initial begin
+    clk_core = 1'b0;
+    clk_fe = 1'b0;
+    core_period_ns = 0.7407;
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      $display("clk_core period %.4f ns", core_period_ns);
+    end
+    fork
+      forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+      forever #(FE_PERIOD_NS / 2.0) clk_fe = ~clk_fe;
+    join_none
+  end
+
+  // Count core cycles
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Load one case from its folder
+  task automatic load_case(string name);
+    string folder;
+    folder = {case_folder, "/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < PARAMETER_COUNT; i++) case_parameters[i] = '0;
+    $readmemh({folder, "param.hex"}, case_parameters);
+    stimulus_count = int'(case_parameters[0]);
+    packet_count = int'(case_parameters[1]);
+    result_count = int'(case_parameters[2]);
+    grid_count = int'(case_parameters[3]);
+    report_count = int'(case_parameters[4]);
+
+    // Refuse a case that does not fit
+    if (stimulus_count <= 0 || stimulus_count > EXTRA_BASE || grid_count > GRID_DEPTH
+        || report_count > REPORT_DEPTH || result_count > RESULT_DEPTH
+        || grid_count != result_count * GRID_PACKET_BEATS)
+    begin
+      abort_run($sformatf("case %s has unusable sizes: %0d input, %0d grid, %0d report beats, %0d results",
+                          name, stimulus_count, grid_count, report_count, result_count));
+      return;
+    end
+
+    $readmemh({folder, "stim.hex"}, stimulus);
+    if (grid_count > 0) $readmemh({folder, "grid.hex"}, grid_expected);
+    if (report_count > 0) $readmemh({folder, "rpt.hex"}, report_expected);
+    if (result_count > 0) $readmemh({folder, "drops.hex"}, drop_expected);
+
+    // Check the files ended where the parameters say
+    if (stimulus[stimulus_count-1][64] !== 1'b1
+        || (grid_count > 0 && grid_expected[grid_count-1][72] !== 1'b1)
+        || (report_count > 0 && report_expected[report_count-1][64] !== 1'b1))
+    begin
+      abort_run($sformatf("case %s: a vector file does not end with tlast where param.hex says", name));
+      return;
+    end
+    $display("case %s: %0d input beats in %0d packets, %0d subframes searched, %0d grid and %0d report beats",
+             name, stimulus_count, packet_count, result_count, grid_count, report_count);
+  endtask
+
+  // Start a phase of expected outputs
+  task automatic restart_expected();
+    grid_index = 0;
+    report_index = 0;
+    report_packet = 0;
+    report_packet_beat = 0;
+    report_starts = 0;
+    report_seen_valid = 1'b0;
+  endtask
+
+  // Compare one grid beat
+  task automatic check_grid_beat();
+    logic [72:0] got;
+    logic [72:0] want;
+    got = {grid_tlast, grid_tdata};
+    progress_cycle = core_cycle;
+    last_output_cycle = core_cycle;
+    if (grid_index >= grid_count) begin
+      grid_errors = grid_errors + 1;
+      if (grid_errors <= 10) $display("ERROR cycle %0d grid beat %0d is beyond the %0d expected: got %h", core_cycle,
+                                      grid_index, grid_count, got);
+    end else begin
+      want = grid_expected[grid_index];
+      if (got !== want) begin
+        grid_errors = grid_errors + 1;
+        if (grid_errors <= 10)
+          $display("ERROR cycle %0d grid beat %0d (packet %0d beat %0d): expected %h got %h", core_cycle, grid_index,
+                   grid_index / GRID_PACKET_BEATS, grid_index % GRID_PACKET_BEATS, want, got);
+      end
+      if (want[72]) $display("grid packet %0d done at cycle %0d", grid_index / GRID_PACKET_BEATS, core_cycle);
+    end
+    grid_index = grid_index + 1;
+  endtask
+
+  // Compare one report beat
+  task automatic check_report_beat();
+    logic [64:0] got;
+    logic [64:0] want;
+    logic [15:0] least;
+    logic [15:0] most;
+    logic        bad;
+    got = {rpt_tlast, rpt_tdata};
+    progress_cycle = core_cycle;
+    last_output_cycle = core_cycle;
+    if (report_index >= report_count) begin
+      report_errors = report_errors + 1;
+      if (report_errors <= 10) $display("ERROR cycle %0d report beat %0d is beyond the %0d expected: got %h", core_cycle,
+                                        report_index, report_count, got);
+    end else begin
+      want = report_expected[report_index];
+
+      // Compare the drop count of a trailer against its window
+      if (want[64] && want[63:62] == 2'b11) begin
+        least = drop_expected[report_packet][15:0] + 16'(drop_offset);
+        most = drop_expected[report_packet][31:16] + 16'(drop_offset);
+        bad = got[64:16] !== want[64:16] || got[15:0] < least || got[15:0] > most || $isunknown(got[15:0]);
+      end else begin
+        least = 16'd0;
+        most = 16'd0;
+        bad = got !== want;
+      end
+      if (bad) begin
+        report_errors = report_errors + 1;
+        if (report_errors <= 10)
+          $display("ERROR cycle %0d report beat %0d (packet %0d beat %0d): expected %h got %h%s", core_cycle, report_index,
+                   report_packet, report_packet_beat, want, got,
+                   (want[64] && want[63:62] == 2'b11) ? $sformatf(" (drop count %0d..%0d)", least, most) : "");
+      end
+      if (want[64]) begin
+        $display("report packet %0d done at cycle %0d", report_packet, core_cycle);
+        report_packet = report_packet + 1;
+        report_packet_beat = 0;
+      end else begin
+        report_packet_beat = report_packet_beat + 1;
+      end
+    end
+    report_index = report_index + 1;
+  endtask
+
+  // Compare output beats
+  always @(posedge clk_core) begin
+    if (compare_enable) begin
+      if (grid_tvalid === 1'b1 && grid_tready === 1'b1) check_grid_beat();
+      if (rpt_tvalid === 1'b1 && rpt_tready === 1'b1) check_report_beat();
+      if (total_errors() >= ERROR_LIMIT) abort_run("too many errors");
+    end
+  end
+
+  // Time report packet starts
+  always @(posedge clk_core) begin
+    if (compare_enable && rpt_tvalid === 1'b1 && report_packet_beat == 0 && !report_seen_valid) begin
+      if (report_starts < RESULT_DEPTH) report_start_cycle[report_starts] = core_cycle;
+      report_starts = report_starts + 1;
+      report_seen_valid = 1'b1;
+    end
+    if (rpt_tvalid === 1'b1 && rpt_tready === 1'b1) report_seen_valid = 1'b0;
+  end
+
+  // Check outputs are known once reset has acted
+  always @(posedge clk_core) begin
+    if (outputs_armed && ($isunknown(grid_tvalid) || $isunknown(rpt_tvalid)))
+      rule_error($sformatf("unknown tvalid: grid %b report %b", grid_tvalid, rpt_tvalid));
+  end
+
+  always @(posedge clk_fe) begin
+    if (outputs_armed && $isunknown(in_tready)) rule_error("in_tready is unknown");
+  end
+
+  // Check the east outputs are idle during a core reset
+  // The output registers take the synchronous reset at the first clk_core edge.
+  always @(posedge clk_core) begin
+    if (outputs_armed && rst_core_n === 1'b0) begin
+      core_reset_core_edges = core_reset_core_edges + 1;
+      if (core_reset_core_edges >= 2 && (grid_tvalid !== 1'b0 || rpt_tvalid !== 1'b0))
+        rule_error($sformatf("tvalid during core reset: grid %b report %b", grid_tvalid, rpt_tvalid));
+    end else begin
+      core_reset_core_edges = 0;
+    end
+  end
+
+  // Check in_tready during resets
+  // The FE sees a core reset through three synchronizer stages and then clears its
+  // ready register, so in_tready may be high up to the fourth clk_fe edge after
+  // rst_core_n falls and must be low from the fifth edge on.
+  always @(posedge clk_fe) begin
+    if (outputs_armed && rst_core_n === 1'b0) begin
+      core_reset_fe_edges = core_reset_fe_edges + 1;
+      if (core_reset_fe_edges >= 5 && in_tready !== 1'b0)
+        rule_error($sformatf("in_tready high at the clk_fe edge %0d after rst_core_n fell", core_reset_fe_edges));
+    end else begin
+      core_reset_fe_edges = 0;
+    end
+    if (outputs_armed && rst_fe_n === 1'b0 && in_tready !== 1'b0) rule_error("in_tready high while rst_fe_n is low");
+  end
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (core_cycle - progress_cycle > longint'(WATCHDOG_CYCLES))
+      abort_run($sformatf("watchdog: nothing moved for %0d clk_core cycles (input %0d of %0d, grid %0d of %0d, report %0d of %0d)",
+                          WATCHDOG_CYCLES, phase_accepted, stimulus_count, grid_index, grid_count,
+                          report_index, report_count));
+  end
+
+  // Drive a range of input beats
+  task automatic send_beats(int first, int count);
+    int index;
+    logic accepted;
+    logic withdrawn;
+    driver_busy = 1'b1;
+    index = first;
+    while (index < first + count) begin
+
+      // Stop at a packet boundary after a core reset
+      if (core_reset_cut && !driver_in_packet) break;
+
+      // Insert an idle cycle now and then
+      if (gap_rate > 0 && draw(gap_rate) == 0) begin
+        @(negedge clk_fe);
+        in_tvalid <= 1'b0;
+      end
+
+      // Present the beat until it is taken
+      @(negedge clk_fe);
+      in_tvalid <= 1'b1;
+      in_tdata <= stimulus[index][63:0];
+      in_tlast <= stimulus[index][64];
+      accepted = 1'b0;
+      withdrawn = 1'b0;
+      while (!accepted && !withdrawn) begin
+        @(posedge clk_fe);
+        if (in_tready === 1'b1) begin
+          accepted = 1'b1;
+        end else if (fe_reset_cut && driver_in_packet) begin
+          withdrawn = 1'b1;
+        end else if (core_reset_cut && !driver_in_packet) begin
+          withdrawn = 1'b1;
+        end
+      end
+
+      if (accepted) begin
+        accepted_beats = accepted_beats + 1;
+        phase_accepted = phase_accepted + 1;
+        progress_cycle = core_cycle;
+        driver_in_packet = !stimulus[index][64];
+        index = index + 1;
+      end else if (driver_in_packet) begin
+
+        // Skip the rest of a packet cut by an FE reset
+        while (!stimulus[index][64]) index = index + 1;
+        index = index + 1;
+        driver_in_packet = 1'b0;
+        fe_reset_cut = 1'b0;
+        @(negedge clk_fe);
+        in_tvalid <= 1'b0;
+      end else begin
+        @(negedge clk_fe);
+        in_tvalid <= 1'b0;
+      end
+    end
+
+    @(negedge clk_fe);
+    in_tvalid <= 1'b0;
+    driver_busy = 1'b0;
+  endtask
+
+  // Pulse one or both resets, asserted and released off the clock edges
+  task automatic pulse_reset(logic core, logic fe, int fe_cycles);
+    $display("reset at cycle %0d: core %b fe %b for %0d clk_fe cycles", core_cycle, core, fe, fe_cycles);
+    if (core) begin
+      rst_core_n = 1'b0;
+      core_reset_cut = 1'b1;
+    end
+    if (fe) begin
+      rst_fe_n = 1'b0;
+      if (driver_in_packet) fe_reset_cut = 1'b1;
+      #0.010;
+      if (outputs_armed && in_tready !== 1'b0) rule_error("in_tready still high 10 ps after rst_fe_n fell");
+    end
+    #(fe_cycles * FE_PERIOD_NS);
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    if (core) restart_expected();
+  endtask
+
+  // Power up with both resets
+  // The resets start high and fall at 0.5 ns so that the asynchronous clears see an edge.
+  task automatic power_up(int fe_cycles);
+    #0.5;
+    pulse_reset(1'b1, 1'b1, fe_cycles);
+    outputs_armed = 1'b1;
+    monitors_enable = 1'b1;
+    compare_enable = 1'b1;
+    first_release_cycle = core_cycle;
+    progress_cycle = core_cycle;
+    core_reset_cut = 1'b0;
+  endtask
+
+  // Wait until every expected beat of the phase is out
+  task automatic wait_outputs();
+    wait (!driver_busy && grid_index >= grid_count && report_index >= report_count);
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    if (grid_index != grid_count || report_index != report_count)
+      rule_error($sformatf("phase ended with %0d of %0d grid and %0d of %0d report beats", grid_index,
+                           grid_count, report_index, report_count));
+  endtask
+
+  // Send a whole case and check all of it
+  task automatic run_case(string name);
+    load_case(name);
+    power_up(20);
+    send_beats(0, stimulus_count);
+    wait_outputs();
+  endtask
+
+  // Start a new phase of a case
+  // An FE reset keeps the core state, so a case sent again after one shows the
+  // earlier drops in its trailers. The offset adds them to the expected window.
+  task automatic start_phase(int offset);
+    restart_expected();
+    drop_offset = offset;
+    core_reset_cut = 1'b0;
+    phase_accepted = 0;
+    $display("phase of case %s starts at cycle %0d, drop count offset %0d", case_name, core_cycle, offset);
+  endtask
+
+  // Find the last beat of a packet
+  function automatic int subframe_end(int number);
+    int found;
+    logic header;
+    found = 0;
+    header = 1'b1;
+    for (int i = 0; i < stimulus_count; i++) begin
+      if (header && stimulus[i][63:46] == {16'h6C5D, 2'b01}) begin
+        if (found == number) begin
+          for (int j = i; j < stimulus_count; j++) if (stimulus[j][64]) return j;
+        end
+        found = found + 1;
+      end
+      header = stimulus[i][64];
+    end
+    return -1;
+  endfunction
+
+  // Place a configuration packet among the extra beats
+  function automatic int put_config(int at, logic [2:0] carrier, int writes, logic [31:0] values [7]);
+    stimulus[EXTRA_BASE + at] = {1'b0, 16'h6C5D, 2'b10, carrier, 35'd0, 8'(writes)};
+    for (int i = 0; i < writes; i++)
+      stimulus[EXTRA_BASE + at + 1 + i] = {i == writes - 1, 29'd0, 3'(i % 7), values[i % 7]};
+    return at + 1 + writes;
+  endfunction
+
+  // Send a configuration packet and cut it with an FE reset
+  task automatic cut_config(int first, int before_beat, real offset_ns, logic core, int fe_cycles);
+    int start;
+    start = phase_accepted;
+    fork
+      send_beats(EXTRA_BASE + first, 17);
+    join_none
+    wait (phase_accepted >= start + before_beat);
+    #(0.3 + offset_ns);
+    pulse_reset(core, 1'b1, fe_cycles);
+    wait (!driver_busy);
+  endtask
+
+  // Core reset at several points of the traffic
+  task automatic run_core_reset();
+    logic [31:0] junk [7];
+    int cut_at;
+    int extra;
+
+    // Cut a subframe in mid input
+    load_case("smoke");
+    power_up(20);
+    fork
+      send_beats(0, stimulus_count);
+    join_none
+    cut_at = subframe_end(0) - 8400 + 4000;
+    wait (phase_accepted > cut_at);
+    #0.3;
+    pulse_reset(1'b1, 1'b0, 20);
+    wait (!driver_busy);
+
+    // Cut a configuration in mid input
+    start_phase(0);
+    fork
+      send_beats(0, stimulus_count);
+    join_none
+    wait (phase_accepted >= 4);
+    #0.7;
+    pulse_reset(1'b1, 1'b0, 20);
+    wait (!driver_busy);
+
+    // Cut the grid stream, then offer a header right after the reset
+    start_phase(0);
+    send_beats(0, stimulus_count);
+    wait (grid_index >= 3000);
+    #0.2;
+    pulse_reset(1'b1, 1'b0, 24);
+
+    // Cut a report held by rpt_tready
+    start_phase(0);
+    send_beats(0, stimulus_count);
+    wait (report_index >= 1);
+    report_hold_low = 1'b1;
+    repeat (30) @(posedge clk_core);
+    #0.1;
+    pulse_reset(1'b1, 1'b0, 20);
+    report_hold_low = 1'b0;
+
+    // Configure carriers 5 and 6 away from their reset values
+    junk[0] = 32'h0000_0057;
+    junk[1] = 32'h0020_0000;
+    junk[2] = 32'h0020_0000;
+    junk[3] = 32'h0000_0305;
+    junk[4] = 32'h0000_0100;
+    junk[5] = 32'h0000_0100;
+    junk[6] = 32'h0000_0100;
+    extra = put_config(0, 3'd5, 7, junk);
+    extra = put_config(extra, 3'd6, 7, junk);
+    load_case("odd_lanes");
+    start_phase(0);
+    send_beats(EXTRA_BASE, extra);
+
+    // Reset in the last LTE pass, which leaves 31 lanes idle
+    cut_at = phase_accepted + subframe_end(0);
+    fork
+      send_beats(0, stimulus_count);
+    join_none
+    wait (phase_accepted > cut_at);
+    repeat (9000) @(posedge clk_core);
+    #0.3;
+    pulse_reset(1'b1, 1'b0, 20);
+    wait (!driver_busy);
+
+    // Check a whole case after the last reset
+    load_case("config_order");
+    start_phase(0);
+    send_beats(0, stimulus_count);
+    wait_outputs();
+  endtask
+
+  // FE reset in mid packet
+  task automatic run_fe_reset();
+    logic [31:0] junk [7];
+    int cut_at;
+    int extra;
+    for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0000;
+    extra = put_config(0, 3'd0, 16, junk);
+
+    // Cut a configuration while the subframe is searched
+    load_case("smoke");
+    power_up(20);
+    start_phase(1);
+    send_beats(0, stimulus_count);
+    cut_config(0, 5, 0.0, 1'b0, 20);
+
+    // Cut a subframe while the grid streams
+    cut_at = phase_accepted + 4000;
+    fork
+      send_beats(subframe_end(0) - 8400, 8401);
+    join_none
+    wait (phase_accepted >= cut_at);
+    #0.4;
+    pulse_reset(1'b0, 1'b1, 20);
+    wait (!driver_busy);
+    wait_outputs();
+
+    // Check a whole case after both cuts
+    start_phase(2 + int'(case_parameters[5]));
+    send_beats(0, stimulus_count);
+    wait_outputs();
+  endtask
+
+  // Minimum-length resets swept across a beat
+  task automatic run_reset_min();
+    logic [31:0] junk [7];
+    int extra;
+    for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0003 + 32'(i);
+    extra = put_config(0, 3'd1, 16, junk);
+
+    // Power up with both resets at their minimum
+    load_case("smoke");
+    power_up(RESET_MIN_FE_CYCLES);
+    send_beats(0, stimulus_count);
+    wait_outputs();
+
+    // Sweep a core reset across the end of a configuration
+    for (int k = 0; k < 4; k++) begin
+      start_phase(0);
+      fork
+        send_beats(0, subframe_end(0) - 8400);
+      join_none
+      wait (phase_accepted >= 5);
+      #(0.3 + 1.4 * k);
+      pulse_reset(1'b1, 1'b0, RESET_MIN_FE_CYCLES);
+      wait (!driver_busy);
+      start_phase(0);
+      send_beats(0, stimulus_count);
+      wait_outputs();
+    end
+
+    // Sweep both resets across a beat of a configuration
+    for (int k = 0; k < 2; k++) begin
+      cut_config(0, 7, 1.9 * k, 1'b1, RESET_MIN_FE_CYCLES);
+      start_phase(0);
+      send_beats(0, stimulus_count);
+      wait_outputs();
+    end
+
+    // Sweep an FE reset across a beat of a configuration
+    for (int k = 0; k < 8; k++) cut_config(0, 6, 0.8 * k, 1'b0, RESET_MIN_FE_CYCLES);
+    start_phase(8 + int'(case_parameters[5]));
+    send_beats(0, stimulus_count);
+    wait_outputs();
+  endtask
+
+  // Print the throughput figures
+  // A subframe takes the largest gap, in clk_core cycles, between the first beats
+  // of consecutive report packets. The input runs ahead of the search, so every
+  // gap is one search plus its report wait.
+  task automatic print_figures();
+    longint largest;
+    largest = 0;
+    for (int k = 1; k < report_starts && k < RESULT_DEPTH; k++) begin
+      if (report_start_cycle[k] - report_start_cycle[k-1] > largest)
+        largest = report_start_cycle[k] - report_start_cycle[k-1];
+    end
+    $display("model search cycles of the case at 32 lanes: %0d", case_parameters[8]);
+    if (report_starts < 2) rule_error("too few report packets to time a subframe");
+    $display("FIGURE subframe_cycles %0d", largest);
+    $display("FIGURE cycles %0d", last_output_cycle - first_release_cycle);
+  endtask
+
+  // Select the run
+  initial begin
+    in_tvalid = 1'b0;
+    in_tlast = 1'b0;
+    in_tdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    grid_ready_mode = READY_ALWAYS;
+    report_ready_mode = READY_ALWAYS;
+    grid_hold_low = 1'b0;
+    report_hold_low = 1'b0;
+    monitors_enable = 1'b0;
+    run_completed = 1'b0;
+    compare_enable = 1'b0;
+    outputs_armed = 1'b0;
+    grid_errors = 0;
+    report_errors = 0;
+    rule_errors = 0;
+    core_cycle = 0;
+    progress_cycle = 0;
+    first_release_cycle = 0;
+    last_output_cycle = 0;
+    core_reset_core_edges = 0;
+    core_reset_fe_edges = 0;
+    driver_in_packet = 1'b0;
+    driver_busy = 1'b0;
+    core_reset_cut = 1'b0;
+    fe_reset_cut = 1'b0;
+    accepted_beats = 0;
+    phase_accepted = 0;
+    gap_rate = 0;
+    drop_offset = 0;
+    stimulus_count = 0;
+    grid_count = 0;
+    report_count = 0;
+    case_name = "none";
+    restart_expected();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_folder)) case_folder = "tests/cases";
+    random_state = 32'(seed) ^ 32'h2545_F491;
+    grid_ready_seed = 32'(seed) * 32'd7919 + 32'd1;
+    report_ready_seed = 32'(seed) * 32'd104729 + 32'd3;
+    $display("test %s seed %0d", test_name, seed);
+
+    case (test_name)
+      "smoke", "config_order", "malformed", "mbsfn", "nr_many", "mask_loop", "odd_lanes": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        gap_rate = 64;
+        run_case(test_name);
+      end
+
+      "workload": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        run_case("workload");
+        print_figures();
+      end
+
+      "east_stalls": begin
+        grid_ready_mode = READY_MIXED;
+        report_ready_mode = READY_MIXED;
+        run_case("nr_many");
+      end
+
+      "core_reset": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        run_core_reset();
+      end
+
+      "fe_reset": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        run_fe_reset();
+      end
+
+      "reset_min": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        run_reset_min();
+      end
+
+      default: abort_run({"unknown test ", test_name});
+    endcase
+
+    run_completed = 1'b1;
+    $finish;
+  end
+
+endmodule
