@@ -162,6 +162,7 @@ module griffon_tb;
   int       drop_offset;
 
   logic     run_completed;
+  logic     verdict_printed;
 
   // Driver state
   logic     driver_in_packet;
@@ -187,16 +188,13 @@ module griffon_tb;
 
   task automatic rule_error(string text);
     rule_errors = rule_errors + 1;
-    if (rule_errors <= 10) $display("ERROR cycle %0d %s", core_cycle, text);
+    if (rule_errors <= 10 && !verdict_printed) $display("ERROR cycle %0d %s", core_cycle, text);
   endtask
 
-  task automatic abort_run(string text);
-    rule_error(text);
-    $finish;
-  endtask
-
-  // Print the verdict last
-  final begin
+  // Print the verdict and stop
+  task automatic end_run();
+    if (verdict_printed) return;
+    verdict_printed = 1'b1;
     $display("checked %0d grid beats and %0d report beats of case %s, %0d input beats accepted",
              grid_index, report_index, case_name, accepted_beats);
     $display("errors: grid data %0d, report data %0d, grid handshake %0d, report handshake %0d, rules %0d",
@@ -204,7 +202,13 @@ module griffon_tb;
     if (!run_completed) $display("the run did not reach its end");
     if (run_completed && total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
-  end
+    $finish;
+  endtask
+
+  task automatic abort_run(string text);
+    rule_error(text);
+    end_run();
+  endtask
 
   // Clocks
   initial begin
@@ -423,14 +427,14 @@ module griffon_tb;
       // Insert an idle cycle now and then
       if (gap_rate > 0 && draw(gap_rate) == 0) begin
         @(negedge clk_fe);
-        in_tvalid <= 1'b0;
+        in_tvalid = 1'b0;
       end
 
       // Present the beat until it is taken
       @(negedge clk_fe);
-      in_tvalid <= 1'b1;
-      in_tdata <= stimulus[index][63:0];
-      in_tlast <= stimulus[index][64];
+      in_tvalid = 1'b1;
+      in_tdata = stimulus[index][63:0];
+      in_tlast = stimulus[index][64];
       accepted = 1'b0;
       withdrawn = 1'b0;
       while (!accepted && !withdrawn) begin
@@ -458,15 +462,15 @@ module griffon_tb;
         driver_in_packet = 1'b0;
         fe_reset_cut = 1'b0;
         @(negedge clk_fe);
-        in_tvalid <= 1'b0;
+        in_tvalid = 1'b0;
       end else begin
         @(negedge clk_fe);
-        in_tvalid <= 1'b0;
+        in_tvalid = 1'b0;
       end
     end
 
     @(negedge clk_fe);
-    in_tvalid <= 1'b0;
+    in_tvalid = 1'b0;
     driver_busy = 1'b0;
   endtask
 
@@ -753,6 +757,7 @@ module griffon_tb;
     report_hold_low = 1'b0;
     monitors_enable = 1'b0;
     run_completed = 1'b0;
+    verdict_printed = 1'b0;
     compare_enable = 1'b0;
     outputs_armed = 1'b0;
     grid_errors = 0;
@@ -829,7 +834,7 @@ module griffon_tb;
     endcase
 
     run_completed = 1'b1;
-    $finish;
+    end_run();
   end
 
 endmodule
