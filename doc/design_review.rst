@@ -121,9 +121,10 @@ and the interface. A bench run is a run of the top-level testbench.
        FFT's setup window, so the two sides can disagree on whether a beat
        moved.
      - high
-     - ``in_tready`` is a clk_fe register. The FE learns of the core reset
-       through a synchronizer, lowers ``in_tready`` and discards to the next
-       ``tlast``. Beats taken meanwhile are flushed.
+     - ``in_tready`` is a clk_fe register. ``rst_core_n`` is synchronized
+       into clk_fe, the FE lowers ``in_tready`` and discards to the next
+       ``tlast``, and only then does a clk_fe register assert the internal
+       core reset. The sequence is part of the minimum reset length.
      - bench runs core_reset and reset_min
    * - 15
      - A configuration write cleared the carrier's history valid bit, so a

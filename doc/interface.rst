@@ -763,8 +763,8 @@ clocks running. The specification, section Resets, derives this figure.
      - Both
    * - ``in_tready``
      - low at once, until the core's handshake after the release
-     - low from when the FE sees the core reset (up to 5 clk_fe cycles),
-       until the core is ready again
+     - low from when the FE sees the request (up to 6 clk_fe cycles), and
+       the core enters reset only after that, until the core is ready again
      - low at once, until both domains are out of reset and the handshake is
        done
    * - Input packet in progress
@@ -774,7 +774,7 @@ clocks running. The specification, section Resets, derives this figure.
      - ends with the reset, and the next beat must be a header
    * - Beats already taken
      - discarded from the FIFO, complete packets included
-     - flushed, including those taken after the assertion
+     - flushed, including those taken before the FE saw the request
      - discarded
    * - Subframe being filled
      - dropped, its bank returns to FREE
@@ -802,8 +802,9 @@ clocks running. The specification, section Resets, derives this figure.
      - cleared
    * - ``grid_*`` and ``rpt_*``
      - unaffected
-     - ``tvalid`` low within two clk_core cycles, a packet in progress is cut
-       without its ``tlast``
+     - ``tvalid`` low within two clk_core cycles of the core entering reset
+       (up to 7 clk_fe cycles after ``rst_core_n`` falls), a packet in
+       progress is cut without its ``tlast``
      - as for ``rst_core_n``
 
 No port takes a beat in the first cycle after either reset ends. ``in_tready``

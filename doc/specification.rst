@@ -760,9 +760,13 @@ The clocks are asynchronous. Only these signals cross between them:
    * - ``fe_busy`` (FE in reset)
      - FE to core
      - 3-stage synchronizer
-   * - core reset state and ``core_ready``
+   * - ``core_ready``
      - core to FE
-     - 3-stage synchronizers
+     - 3-stage synchronizer
+   * - ``core_go`` (core reset request)
+     - FE to core
+     - asynchronous clear of the core's ``reset_sync``, released through its
+       three stages
 
 Every signal synchronizer is a three-flop ``sync_cell``, and each reset
 synchronizer is a three-flop ``reset_sync``. A crossing path is constrained to one clk_core period of
@@ -798,20 +802,24 @@ Core reset alone
 ----------------
 
 ``rst_core_n`` resets every core register, including the carrier registers,
-the bank states, the history valid bits and the drop counter. While the core
-is in reset its FIFO read pointer follows the synchronized write pointer, so
-the FIFO is flushed. The FE learns of the core reset through a 3-stage
-synchronizer, then lowers ``in_tready`` from its register, never
-asynchronously, and if it is inside a packet it discards beats up to and
-including the next ``tlast``. Beats accepted between the assertion of
-``rst_core_n`` and that point are flushed. After the core leaves reset and the
-FE sees ``core_ready``, ``in_tready`` rises. The east streams stop with the
-core reset, and a packet in progress is cut.
+the bank states, the history valid bits and the drop counter. The request goes
+to the FE first. A 3-stage synchronizer brings ``rst_core_n`` into clk_fe, the
+FE lowers ``in_tready`` from its register, and only one clk_fe cycle after
+``in_tready`` is low does a clk_fe register (``core_go``) clear the core's
+reset synchronizer. No beat is therefore accepted while any core logic is in
+reset, and ``in_tready`` never changes asynchronously, so the FFT and the FE
+always agree on a transfer. If the FE is inside a packet when it sees the
+request, it discards beats up to and including the next ``tlast``.
 
-The logic right behind the west port, the FE side of ``fe_ingress``, stays out
-of reset, so ``in_tready`` can still be high for a few clk_fe cycles after
-``rst_core_n`` falls. This keeps ``in_tready`` a plain register output, and the
-beats it accepts in that time never reach the core.
+While the core is in reset its FIFO read pointer follows the synchronized write
+pointer, so the FIFO is flushed, with the beats of the packet that was cut.
+After ``rst_core_n`` is released, the FE releases ``core_go``, the core leaves
+reset three clk_core cycles later, and ``in_tready`` rises once the FE sees
+``core_ready``. The east streams stop with the core reset, and a packet in
+progress is cut.
+
+The core reset needs clk_fe. With clk_fe stopped, ``rst_core_n`` has no
+effect until clk_fe runs again.
 
 Both resets
 -----------
@@ -852,19 +860,20 @@ clk_core cycles (2.96 ns, under two clk_fe cycles).
 
    * - Core reset step
      - clk_fe cycles
-   * - synchronizer asserts, core registers clear at the next clk_core edge
-     - 1
-   * - core reset state reaches the FE through its synchronizer
+   * - ``rst_core_n`` through the FE synchronizer
      - 4
-   * - FE lowers ``in_tready`` from its register
+   * - FE registers the request and lowers ``in_tready``
+     - 2
+   * - ``core_go`` clears the core's reset synchronizer, core registers
+       clear at the next clk_core edge
      - 1
    * - pointer of the last accepted beat reaches the core, which flushes it
      - 2
    * - total
-     - 8
+     - 9
 
 Both resets therefore have a minimum length of 16 clk_fe cycles (32.6 ns, 44
-clk_core cycles). That is 5 cycles more than the longer chain and gives one
+clk_core cycles). That is 5 cycles more than the longer chain, the FE reset's, and gives one
 rule for both inputs. The testbench's reset_min run applies both resets at
 that length, alone and together.
 

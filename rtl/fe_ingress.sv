@@ -5,6 +5,8 @@ module fe_ingress (
   input  logic clk_fe,
   input  logic rst_fe,
   input  logic rst_fe_n_sync,
+  input  logic rst_core_n,
+  output logic core_reset_n,
 
   // Core clock domain
   input  logic clk_core,
@@ -31,6 +33,9 @@ module fe_ingress (
   logic [7:0] reset_age;
   logic core_ready;
   logic core_ready_fe;
+  logic core_request;
+  logic core_hold;
+  logic core_go;
   logic accept;
   logic write;
   logic write_room;
@@ -69,7 +74,7 @@ module fe_ingress (
       end
       if (accept && in_tlast) begin
         discard <= 1'b0;
-      end else if (!core_ready_fe && in_packet) begin
+      end else if ((!core_ready_fe || core_hold) && in_packet) begin
         discard <= 1'b1;
       end
     end
@@ -80,9 +85,26 @@ module fe_ingress (
     if (rst_fe) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~fe_busy & core_ready_fe & write_room;
+      ready <= ~fe_busy & core_ready_fe & ~core_hold & write_room;
     end
   end
+
+  // Take the core reset request into the front-end clock
+  sync_cell core_request_sync (
+    .clk(clk_fe),
+    .d(~rst_core_n),
+    .q(core_request)
+  );
+
+  // Reset the core only once ready is low
+  // The core reset follows a clk_fe register, so in_tready never changes
+  // asynchronously and the FFT and this unit always agree on a transfer.
+  always_ff @(posedge clk_fe) begin
+    core_hold <= core_request;
+    core_go <= core_hold & ~ready;
+  end
+
+  assign core_reset_n = ~core_go;
 
   // Cross the reset states
   sync_cell fe_busy_sync (
@@ -124,5 +146,9 @@ module fe_ingress (
   assert property (@(posedge clk_fe) disable iff (rst_fe)
     fe_busy |-> !in_tready)
     else $error("fe_ingress: ready while busy");
+
+  assert property (@(posedge clk_fe) disable iff (rst_fe)
+    core_go |-> !in_tready)
+    else $error("fe_ingress: ready while the core is reset");
 
 endmodule
