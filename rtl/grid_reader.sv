@@ -447,7 +447,7 @@ module grid_reader
   logic [2:1] first_pipe;
   logic [2:1] last_pipe;
 
-  always_ff @(posedge root_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       hold_pipe <= '0;
     end else begin
@@ -508,7 +508,7 @@ module grid_reader
 
     clock_gate u_repeat_gate (
       .clk(clk),
-      .en(rst | root_live | live),
+      .en(rst | root_live | live | clear_q | rb_end_q),
       .test_en(scan_en),
       .gclk(repeat_clk)
     );
@@ -582,7 +582,7 @@ module grid_reader
 
   clock_gate u_drain_gate (
     .clk(clk),
-    .en(rst | drain_start | dreq_valid | (|drain_valid)),
+    .en(rst | drain_start | dreq_valid | (|drain_valid) | ann_valid),
     .test_en(scan_en),
     .gclk(drain_clk)
   );
