@@ -1,6 +1,7 @@
 // Grid reader and read broadcast
 
 module grid_reader
+  import griffon_pkg::*;
   import search_pkg::*;
 #(
   parameter int NUM_LANES = 32,
@@ -46,15 +47,15 @@ module grid_reader
   output logic [10:0] srd_addr1,
   // Only the guard flag of the static bits excludes a search RE
   /* verilator lint_off UNUSEDSIGNAL */
-  input logic [38:0] srd_data0,
-  input logic [38:0] srd_data1,
+  input logic [GRID_WORD_BITS-1:0] srd_data0,
+  input logic [GRID_WORD_BITS-1:0] srd_data1,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Drain
   input logic drain_start,
-  input logic drain_bank,
   input logic dreq_valid,
-  input logic [12:0] dreq_beat,
+  input logic [13:0] dreq_beat,
+  input logic dreq_bank,
   output logic drd_bank,
   output logic drd_valid0,
   output logic [3:0] drd_macro0,
@@ -62,8 +63,8 @@ module grid_reader
   output logic drd_valid1,
   output logic [3:0] drd_macro1,
   output logic [10:0] drd_addr1,
-  input logic [38:0] drd_data0,
-  input logic [38:0] drd_data1,
+  input logic [GRID_WORD_BITS-1:0] drd_data0,
+  input logic [GRID_WORD_BITS-1:0] drd_data1,
   output logic [3:0] drain_symbol,
   output logic [2:0] drain_k6,
   input logic drain_crs0,
@@ -93,8 +94,8 @@ module grid_reader
     symbol_place = {4'((1200 * l) % 9), 11'((1200 * l) / 9)};
   endfunction
 
-  localparam int GRID_LATENCY = griffon_pkg::GRID_RD_LAT;
-  localparam int DRAIN_LATENCY = griffon_pkg::DRAIN_LAT;
+  localparam int GRID_LATENCY = GRID_RD_LAT;
+  localparam int DRAIN_LATENCY = DRAIN_LAT;
   localparam int IDLE_CYCLES = (NUM_LANES > NR_BUSY) ? NUM_LANES - NR_BUSY : 0;
   localparam logic [STATE_W-1:0] X1_LTE = x1_window(1620);
   localparam logic [STATE_W-1:0] X1_T1 = x1_window(1600);
@@ -607,6 +608,7 @@ module grid_reader
 
   // Drain requests, registered toward the grid
   logic [1:0] request_third;
+  logic request_bank;
   place_t request_place;
 
   always_ff @(posedge drain_clk) begin
@@ -616,11 +618,12 @@ module grid_reader
       drain_valid <= {drain_valid[DRAIN_LATENCY-2:1], dreq_valid};
     end
     request_place <= drain_place;
+    request_bank <= dreq_bank;
     drain_symbol <= drain_l;
     request_third <= drain_third;
   end
 
-  assign drd_bank = drain_bank;
+  assign drd_bank = request_bank;
   assign drd_valid0 = drain_valid[1];
   assign drd_macro0 = request_place[14:11];
   assign drd_addr0 = request_place[10:0];
@@ -656,6 +659,6 @@ module grid_reader
 
   // Beats are requested in order from the first
   drain_order : assert property (@(posedge clk) disable iff (rst)
-    dreq_valid |-> !drain_start && dreq_beat == 13'(600 * drain_l + drain_pair));
+    dreq_valid |-> !drain_start && dreq_beat == 14'(600 * drain_l + drain_pair));
 
 endmodule

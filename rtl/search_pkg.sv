@@ -24,7 +24,6 @@ package search_pkg;
   // Read schedule
   localparam int LTE_RBS = 100;
   localparam int NR_RBS = 20;
-  localparam int LTE_SLOT = 36;
   localparam int NR_BUSY = 24;
 
   // Lane broadcast of one read beat
