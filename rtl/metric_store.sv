@@ -42,6 +42,7 @@ module metric_store
   logic lte;
   logic sss;
   logic [5:0] lane;
+  logic [5:0] last_lane;
   logic [9:0] id;
   logic [7:0] word;
   logic first_of_word;
@@ -65,15 +66,15 @@ module metric_store
     if (lte) begin
       word = id[8:1];
       first_of_word = lane == '0 || id[0] == 1'b0;
-      last_of_word = lane == wb_count - 6'd1 || id[0] == 1'b1;
+      last_of_word = lane == last_lane || id[0] == 1'b1;
     end else if (sss) begin
       word = id[9:2];
       first_of_word = lane == '0 || id[1:0] == 2'd0;
-      last_of_word = lane == wb_count - 6'd1 || id[1:0] == 2'd3;
+      last_of_word = lane == last_lane || id[1:0] == 2'd3;
     end else begin
       word = {6'b111111, id[6:5]};
       first_of_word = lane == '0 || id[4:0] == 5'd0;
-      last_of_word = lane == wb_count - 6'd1 || id[4:0] == 5'd31;
+      last_of_word = lane == last_lane || id[4:0] == 5'd31;
     end
   end
 
@@ -101,11 +102,12 @@ module metric_store
         lte <= wb_kind == PASS_LTE;
         sss <= wb_kind == PASS_SSS;
         lane <= '0;
+        last_lane <= wb_count - 6'd1;
         id <= wb_base;
       end else if (issue) begin
         lane <= lane + 6'd1;
         id <= id + 10'd1;
-        if (lane == wb_count - 6'd1) begin
+        if (lane == last_lane) begin
           running <= 1'b0;
         end
       end

@@ -186,7 +186,8 @@ module search_ctrl
 
   // Search sequence of one bank
   search_t search;
-  search_t after_write_back;
+  logic written_back;
+  logic ssb_next;
   logic search_open;
   search_desc_t desc;
   logic lte_run;
@@ -370,8 +371,10 @@ module search_ctrl
   assign compare_en = kind != PASS_DMRS;
   assign pass_threshold = kind == PASS_LTE ? desc.lte_threshold : desc.nr_threshold;
   assign lte_pass = kind == PASS_LTE;
-  assign history_start = search == SEARCH_WRITE_BACK && !wb_busy && !wb_start && after_write_back == SEARCH_HISTORY;
-  assign nr_report_start = search == SEARCH_WRITE_BACK && !wb_busy && !wb_start && after_write_back == SEARCH_NR_REPORT;
+  assign written_back = search == SEARCH_WRITE_BACK && !wb_busy && !wb_start;
+  assign ssb_next = kind == PASS_SSS && nr_total != '0;
+  assign history_start = written_back && kind == PASS_LTE;
+  assign nr_report_start = written_back && kind != PASS_LTE && !ssb_next;
   assign drain_start = search == SEARCH_DRAIN && bank_state[!search_bank] != BANK_DRAINING;
   assign drain_bank = search_bank;
   assign nr_setup = search == SEARCH_OPEN && nr_run;
@@ -491,27 +494,22 @@ module search_ctrl
         SEARCH_FINISH: begin
           if (!units_busy) begin
             search <= SEARCH_WRITE_BACK;
-            if (kind == PASS_LTE) begin
-              after_write_back <= SEARCH_HISTORY;
-            end else if (kind == PASS_SSS && nr_total != '0) begin
-              after_write_back <= SEARCH_PASS;
-            end else begin
-              after_write_back <= SEARCH_NR_REPORT;
-            end
           end
         end
 
         SEARCH_WRITE_BACK: begin
-          if (!wb_busy && !wb_start) begin
-            search <= after_write_back;
-            if (after_write_back == SEARCH_PASS) begin
-              begin_passes(PASS_DMRS, '0, 10'(8 * cells - 1));
-              prep_pending <= 1'b1;
-              prep_delay <= '0;
-              prep_kind <= PASS_DMRS;
-              prep_base <= '0;
-              prep_count <= lanes_from('0, 10'(8 * cells - 1));
-            end
+          if (history_start) begin
+            search <= SEARCH_HISTORY;
+          end else if (nr_report_start) begin
+            search <= SEARCH_NR_REPORT;
+          end else if (written_back) begin
+            search <= SEARCH_PASS;
+            begin_passes(PASS_DMRS, '0, 10'(8 * cells - 1));
+            prep_pending <= 1'b1;
+            prep_delay <= '0;
+            prep_kind <= PASS_DMRS;
+            prep_base <= '0;
+            prep_count <= lanes_from('0, 10'(8 * cells - 1));
           end
         end
 
