@@ -355,9 +355,9 @@ module grid_reader
   logic side_clk;
 
   always_comb begin
-    side_now.live = read_now || schedule == SCHEDULE_LOAD;
+    side_now.rb_end = schedule == SCHEDULE_READ && rb_done;
+    side_now.live = read_now || side_now.rb_end || schedule == SCHEDULE_LOAD;
     side_now.load = schedule == SCHEDULE_LOAD;
-    side_now.rb_end = read_now && (lte ? (section == 3'd5 && index == 4'd5) : (single && index == 4'd11));
     side_now.first = rb == '0;
     side_now.last = last_rb;
     side_now.nr = !lte;
