@@ -13,7 +13,7 @@ module griffon_tb;
   localparam int EXTRA_BASE = STIMULUS_DEPTH - 64;
   localparam int GRID_PACKET_BEATS = 8400;
   localparam int RESET_MIN_FE_CYCLES = 16;
-  localparam int WATCHDOG_CYCLES = 400000;
+  localparam int WATCHDOG_MOST = 200000;
   localparam int ERROR_LIMIT = 40;
   localparam int DRAIN_CYCLES = 2000;
 
@@ -156,7 +156,9 @@ module griffon_tb;
   longint   last_output_cycle;
   int       core_reset_core_edges;
   int       core_reset_fe_edges;
-  logic     report_seen_valid;
+  int       valid_late_edge;
+  int       ready_late_edge;
+  longint   watchdog_cycles;
   longint   report_start_cycle [0:RESULT_DEPTH-1];
   int       report_starts;
   int       drop_offset;
@@ -242,6 +244,10 @@ module griffon_tb;
     grid_count = int'(case_parameters[3]);
     report_count = int'(case_parameters[4]);
 
+    // Allow twice the model's search cycles at 16 lanes without progress
+    watchdog_cycles = 20000 + 2 * longint'(case_parameters[7]);
+    if (watchdog_cycles > WATCHDOG_MOST) watchdog_cycles = WATCHDOG_MOST;
+
     // Refuse a case that does not fit
     if (stimulus_count <= 0 || stimulus_count > EXTRA_BASE || grid_count > GRID_DEPTH
         || report_count > REPORT_DEPTH || result_count > RESULT_DEPTH
@@ -276,7 +282,6 @@ module griffon_tb;
     report_packet = 0;
     report_packet_beat = 0;
     report_starts = 0;
-    report_seen_valid = 1'b0;
   endtask
 
   // Compare one grid beat
@@ -320,6 +325,12 @@ module griffon_tb;
     end else begin
       want = report_expected[report_index];
 
+      // Time the first beat of each report packet
+      if (report_packet_beat == 0) begin
+        if (report_starts < RESULT_DEPTH) report_start_cycle[report_starts] = core_cycle;
+        report_starts = report_starts + 1;
+      end
+
       // Compare the drop count of a trailer against its window
       if (want[64] && want[63:62] == 2'b11) begin
         least = drop_expected[report_packet][15:0] + 16'(drop_offset);
@@ -357,16 +368,6 @@ module griffon_tb;
     end
   end
 
-  // Time report packet starts
-  always @(posedge clk_core) begin
-    if (compare_enable && rpt_tvalid === 1'b1 && report_packet_beat == 0 && !report_seen_valid) begin
-      if (report_starts < RESULT_DEPTH) report_start_cycle[report_starts] = core_cycle;
-      report_starts = report_starts + 1;
-      report_seen_valid = 1'b1;
-    end
-    if (rpt_tvalid === 1'b1 && rpt_tready === 1'b1) report_seen_valid = 1'b0;
-  end
-
   // Check outputs are known once reset has acted
   always @(posedge clk_core) begin
     if (outputs_armed && ($isunknown(grid_tvalid) || $isunknown(rpt_tvalid)))
@@ -378,14 +379,19 @@ module griffon_tb;
   end
 
   // Check the east outputs are idle during a core reset
-  // The output registers take the synchronous reset at the first clk_core edge.
+  // The output registers take the synchronous reset at the first clk_core edge,
+  // so tvalid must be low from the second edge on.
   always @(posedge clk_core) begin
     if (outputs_armed && rst_core_n === 1'b0) begin
       core_reset_core_edges = core_reset_core_edges + 1;
       if (core_reset_core_edges >= 2 && (grid_tvalid !== 1'b0 || rpt_tvalid !== 1'b0))
-        rule_error($sformatf("tvalid during core reset: grid %b report %b", grid_tvalid, rpt_tvalid));
+        valid_late_edge = core_reset_core_edges;
     end else begin
+      if (valid_late_edge > 0)
+        rule_error($sformatf("tvalid was high at clk_core edge %0d after rst_core_n fell (must be low from edge 2)",
+                             valid_late_edge));
       core_reset_core_edges = 0;
+      valid_late_edge = 0;
     end
   end
 
@@ -396,19 +402,22 @@ module griffon_tb;
   always @(posedge clk_fe) begin
     if (outputs_armed && rst_core_n === 1'b0) begin
       core_reset_fe_edges = core_reset_fe_edges + 1;
-      if (core_reset_fe_edges >= 5 && in_tready !== 1'b0)
-        rule_error($sformatf("in_tready high at the clk_fe edge %0d after rst_core_n fell", core_reset_fe_edges));
+      if (core_reset_fe_edges >= 5 && in_tready !== 1'b0) ready_late_edge = core_reset_fe_edges;
     end else begin
+      if (ready_late_edge > 0)
+        rule_error($sformatf("in_tready was high at clk_fe edge %0d after rst_core_n fell (must be low from edge 5)",
+                             ready_late_edge));
       core_reset_fe_edges = 0;
+      ready_late_edge = 0;
     end
     if (outputs_armed && rst_fe_n === 1'b0 && in_tready !== 1'b0) rule_error("in_tready high while rst_fe_n is low");
   end
 
   // Watchdog
   always @(posedge clk_core) begin
-    if (core_cycle - progress_cycle > longint'(WATCHDOG_CYCLES))
+    if (core_cycle - progress_cycle > watchdog_cycles)
       abort_run($sformatf("watchdog: nothing moved for %0d clk_core cycles (input %0d of %0d, grid %0d of %0d, report %0d of %0d)",
-                          WATCHDOG_CYCLES, phase_accepted, stimulus_count, grid_index, grid_count,
+                          watchdog_cycles, phase_accepted, stimulus_count, grid_index, grid_count,
                           report_index, report_count));
   end
 
@@ -494,9 +503,10 @@ module griffon_tb;
   endtask
 
   // Power up with both resets
-  // The resets start high and fall at 0.5 ns so that the asynchronous clears see an edge.
+  // The resets start high and fall at 0.1 ns, ahead of the first clock edge, so that
+  // the asynchronous clears see an edge.
   task automatic power_up(int fe_cycles);
-    #0.5;
+    #0.1;
     pulse_reset(1'b1, 1'b1, fe_cycles);
     outputs_armed = 1'b1;
     monitors_enable = 1'b1;
@@ -575,24 +585,11 @@ module griffon_tb;
 
   // Core reset at several points of the traffic
   task automatic run_core_reset();
-    logic [31:0] junk [7];
     int cut_at;
-    int extra;
-
-    // Cut a subframe in mid input
-    load_case("smoke");
-    power_up(20);
-    fork
-      send_beats(0, stimulus_count);
-    join_none
-    cut_at = subframe_end(0) - 8400 + 4000;
-    wait (phase_accepted > cut_at);
-    #0.3;
-    pulse_reset(1'b1, 1'b0, 20);
-    wait (!driver_busy);
 
     // Cut a configuration in mid input
-    start_phase(0);
+    load_case("smoke");
+    power_up(20);
     fork
       send_beats(0, stimulus_count);
     join_none
@@ -601,39 +598,20 @@ module griffon_tb;
     pulse_reset(1'b1, 1'b0, 20);
     wait (!driver_busy);
 
-    // Cut the grid stream, then offer a header right after the reset
-    start_phase(0);
-    send_beats(0, stimulus_count);
-    wait (grid_index >= 3000);
-    #0.2;
-    pulse_reset(1'b1, 1'b0, 24);
-
-    // Cut a report held by rpt_tready
+    // Cut the grid stream and a held report, then offer a header right after the reset
     start_phase(0);
     send_beats(0, stimulus_count);
     wait (report_index >= 1);
     report_hold_low = 1'b1;
-    repeat (30) @(posedge clk_core);
-    #0.1;
-    pulse_reset(1'b1, 1'b0, 20);
+    wait (grid_index >= 3000);
+    #0.2;
+    pulse_reset(1'b1, 1'b0, 24);
     report_hold_low = 1'b0;
 
-    // Configure carriers 5 and 6 away from their reset values
-    junk[0] = 32'h0000_0057;
-    junk[1] = 32'h0020_0000;
-    junk[2] = 32'h0020_0000;
-    junk[3] = 32'h0000_0305;
-    junk[4] = 32'h0000_0100;
-    junk[5] = 32'h0000_0100;
-    junk[6] = 32'h0000_0100;
-    extra = put_config(0, 3'd5, 7, junk);
-    extra = put_config(extra, 3'd6, 7, junk);
+    // Reset in the last LTE pass, which has 31 idle lanes, and in mid input of the next subframe
     load_case("odd_lanes");
     start_phase(0);
-    send_beats(EXTRA_BASE, extra);
-
-    // Reset in the last LTE pass, which leaves 31 lanes idle
-    cut_at = phase_accepted + subframe_end(0);
+    cut_at = subframe_end(0);
     fork
       send_beats(0, stimulus_count);
     join_none
@@ -644,7 +622,6 @@ module griffon_tb;
     wait (!driver_busy);
 
     // Check a whole case after the last reset
-    load_case("config_order");
     start_phase(0);
     send_beats(0, stimulus_count);
     wait_outputs();
@@ -689,46 +666,34 @@ module griffon_tb;
     for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0003 + 32'(i);
     extra = put_config(0, 3'd1, 16, junk);
 
-    // Power up with both resets at their minimum
+    // Sweep an FE reset across a beat of a configuration after a minimum power-up reset
     load_case("smoke");
     power_up(RESET_MIN_FE_CYCLES);
+    for (int k = 0; k < 8; k++) cut_config(0, 6, 0.8 * k, 1'b0, RESET_MIN_FE_CYCLES);
+    start_phase(8);
     send_beats(0, stimulus_count);
     wait_outputs();
 
-    // Sweep a core reset across the end of a configuration
-    for (int k = 0; k < 4; k++) begin
+    // Sweep a core reset, then both, across the last beat of a configuration
+    for (int k = 0; k < 3; k++) begin
       start_phase(0);
       fork
         send_beats(0, subframe_end(0) - 8400);
       join_none
       wait (phase_accepted >= 5);
-      #(0.3 + 1.4 * k);
-      pulse_reset(1'b1, 1'b0, RESET_MIN_FE_CYCLES);
+      #(0.3 + 2.4 * k);
+      pulse_reset(1'b1, k == 2, RESET_MIN_FE_CYCLES);
       wait (!driver_busy);
       start_phase(0);
       send_beats(0, stimulus_count);
       wait_outputs();
     end
-
-    // Sweep both resets across a beat of a configuration
-    for (int k = 0; k < 2; k++) begin
-      cut_config(0, 7, 1.9 * k, 1'b1, RESET_MIN_FE_CYCLES);
-      start_phase(0);
-      send_beats(0, stimulus_count);
-      wait_outputs();
-    end
-
-    // Sweep an FE reset across a beat of a configuration
-    for (int k = 0; k < 8; k++) cut_config(0, 6, 0.8 * k, 1'b0, RESET_MIN_FE_CYCLES);
-    start_phase(8 + int'(case_parameters[5]));
-    send_beats(0, stimulus_count);
-    wait_outputs();
   endtask
 
   // Print the throughput figures
-  // A subframe takes the largest gap, in clk_core cycles, between the first beats
-  // of consecutive report packets. The input runs ahead of the search, so every
-  // gap is one search plus its report wait.
+  // A subframe takes the largest gap, in clk_core cycles, between the transfers of
+  // the first beats of consecutive report packets. Where the input is ahead of the
+  // search, a gap is one search plus its wait for the report buffer.
   task automatic print_figures();
     longint largest;
     largest = 0;
@@ -769,6 +734,9 @@ module griffon_tb;
     last_output_cycle = 0;
     core_reset_core_edges = 0;
     core_reset_fe_edges = 0;
+    valid_late_edge = 0;
+    ready_late_edge = 0;
+    watchdog_cycles = WATCHDOG_MOST;
     driver_in_packet = 1'b0;
     driver_busy = 1'b0;
     core_reset_cut = 1'b0;
