@@ -41,10 +41,12 @@ $(BENCH_BUILD)/four_state/files.f: $(BENCH_SOURCES)
 
 # Run the minimum-length resets from a random start in both simulators
 bench-random-start: $(BENCH_BUILD)/verilator/bench_random $(BENCH_BUILD)/four_state/files.f
+	status=0; \
 	tb/run_bench.sh $(BENCH_BUILD)/random_start/verilator "+test=reset_min +seed=$(BENCH_SEED)" $(BENCH_PERIOD_NS) \
-	  $< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+	  $< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) || status=1; \
 	tb/run_bench.sh $(BENCH_BUILD)/random_start/four_state "+test=reset_min +seed=$(BENCH_SEED)" $(BENCH_PERIOD_NS) \
-	  $(call four_state_run,$(BENCH_BUILD)/four_state/files.f,$(BENCH_TOP),$(BENCH_SEED),$(call four_state_random_start,$(BENCH_SEED),griffon_csd))
+	  $(call four_state_run,$(BENCH_BUILD)/four_state/files.f,$(BENCH_TOP),$(BENCH_SEED),$(call four_state_random_start,$(BENCH_SEED),griffon_csd)) || status=1; \
+	exit $$status
 
 $(BENCH_BUILD)/verilator/bench_random: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)/verilator/obj_random

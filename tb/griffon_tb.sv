@@ -343,10 +343,12 @@ module griffon_tb;
       end
       if (bad) begin
         report_errors = report_errors + 1;
-        if (report_errors <= 10)
-          $display("ERROR cycle %0d report beat %0d (packet %0d beat %0d): expected %h got %h%s", core_cycle, report_index,
-                   report_packet, report_packet_beat, want, got,
-                   (want[64] && want[63:62] == 2'b11) ? $sformatf(" (drop count %0d..%0d)", least, most) : "");
+        if (report_errors <= 10 && want[64] && want[63:62] == 2'b11)
+          $display("ERROR cycle %0d report beat %0d (trailer of packet %0d): expected %h with drop count %0d..%0d, got %h with drop count %0d",
+                   core_cycle, report_index, report_packet, want, least, most, got, got[15:0]);
+        else if (report_errors <= 10)
+          $display("ERROR cycle %0d report beat %0d (packet %0d beat %0d): expected %h got %h", core_cycle,
+                   report_index, report_packet, report_packet_beat, want, got);
       end
       if (want[64]) begin
         $display("report packet %0d done at cycle %0d", report_packet, core_cycle);
