@@ -30,6 +30,7 @@ module grid_reader
   // Broadcast to the lanes and the metric units
   input seed_t seed,
   output beat_t [CLUSTERS-1:0] beat,
+  output ring_t [NUM_LANES-1:0] lane_ring,
   output logic [CLUSTERS-1:0] acc_clear,
   output logic [CLUSTERS-1:0] rb_end,
   output seed_t [CLUSTERS-1:0] lane_seed,
@@ -87,6 +88,14 @@ module grid_reader
     end else begin
       walk = {macro[3:0], place[10:0] + quotient};
     end
+  endfunction
+
+  // Sum and difference of an RE's parts, shared by all lanes
+  function automatic element_t element(input logic [31:0] re);
+    element.i = re[15:0];
+    element.q = re[31:16];
+    element.sum = 17'(signed'(re[15:0])) + 17'(signed'(re[31:16]));
+    element.diff = 17'(signed'(re[15:0])) - 17'(signed'(re[31:16]));
   endfunction
 
   // Position of the first RE of symbol l
@@ -391,6 +400,7 @@ module grid_reader
 
   // Broadcast root
   beat_t root_beat;
+  ring_t root_ring;
   logic root_live;
   logic root_rb_end;
   logic root_first;
@@ -415,9 +425,9 @@ module grid_reader
     if (rst) begin
       root_live <= 1'b0;
       root_rb_end <= 1'b0;
-      root_beat.load <= 1'b0;
-      root_beat.step <= 1'b0;
-      root_beat.rotate <= 1'b0;
+      root_ring.load <= 1'b0;
+      root_ring.step <= 1'b0;
+      root_ring.rotate <= 1'b0;
       root_beat.near0 <= '0;
       root_beat.far0 <= '0;
       root_beat.near1 <= '0;
@@ -425,9 +435,9 @@ module grid_reader
     end else begin
       root_live <= arrived.live;
       root_rb_end <= arrived.rb_end;
-      root_beat.load <= arrived.load;
-      root_beat.step <= arrived.step;
-      root_beat.rotate <= arrived.rotate;
+      root_ring.load <= arrived.load;
+      root_ring.step <= arrived.step;
+      root_ring.rotate <= arrived.rotate;
       root_beat.near0 <= arrived.near0 & {6{use0}};
       root_beat.far0 <= arrived.far0 & {6{use0}};
       root_beat.near1 <= arrived.near1 & {6{use1}};
@@ -435,12 +445,12 @@ module grid_reader
     end
     root_first <= arrived.first;
     root_last <= arrived.last;
-    root_beat.ring3 <= arrived.nr;
-    root_beat.sss <= arrived.sss;
+    root_ring.ring3 <= arrived.nr;
+    root_ring.sss <= arrived.sss;
     root_beat.x1 <= arrived.x1;
     root_beat.port <= arrived.port;
-    root_beat.re0 <= srd_data0[31:0];
-    root_beat.re1 <= srd_data1[31:0];
+    root_beat.re0 <= element(srd_data0[31:0]);
+    root_beat.re1 <= element(srd_data1[31:0]);
   end
 
   // Holding loads of the metric units, in step with the lanes
@@ -462,14 +472,21 @@ module grid_reader
   assign hold_first = first_pipe[2];
   assign hold_last = last_pipe[2];
 
-  // A pass reads until its last RB sums reach the holding registers
+  // A pass reads until its last RB sums reach the holding registers, and a
+  // cycle more, in which the metric units' registered busy rises
+  logic read_tail;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reading <= 1'b0;
-    end else if (pass_start) begin
-      reading <= 1'b1;
-    end else if (hold_pipe[2] && last_pipe[2]) begin
-      reading <= 1'b0;
+      read_tail <= 1'b0;
+    end else begin
+      read_tail <= hold_pipe[2] && last_pipe[2];
+      if (pass_start) begin
+        reading <= 1'b1;
+      end else if (read_tail) begin
+        reading <= 1'b0;
+      end
     end
   end
 
@@ -496,15 +513,20 @@ module grid_reader
     root_seed.state <= seed.state;
   end
 
-  // Cluster repeaters
+  // Cluster repeaters; the ring controls get a register for each lane, as
+  // each of them steers some two hundred flops there
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_repeater
+    localparam int BASE = 8 * c;
+    localparam int WIDTH = (NUM_LANES - BASE < 8) ? NUM_LANES - BASE : 8;
     logic repeat_clk;
     logic repeat_seed_clk;
     logic live;
     logic rb_end_beat;
     logic clear_q;
     logic rb_end_q;
+    logic load_beat;
     beat_t beat_q;
+    ring_t [WIDTH-1:0] ring_q;
     seed_t seed_q;
 
     clock_gate u_repeat_gate (
@@ -518,30 +540,38 @@ module grid_reader
       if (rst) begin
         live <= 1'b0;
         rb_end_beat <= 1'b0;
+        load_beat <= 1'b0;
         clear_q <= 1'b0;
         rb_end_q <= 1'b0;
-        beat_q.load <= 1'b0;
-        beat_q.step <= 1'b0;
-        beat_q.rotate <= 1'b0;
         beat_q.near0 <= '0;
         beat_q.far0 <= '0;
         beat_q.near1 <= '0;
         beat_q.far1 <= '0;
+        for (int j = 0; j < WIDTH; j++) begin
+          ring_q[j].load <= 1'b0;
+          ring_q[j].step <= 1'b0;
+          ring_q[j].rotate <= 1'b0;
+        end
       end else begin
         live <= root_live;
         rb_end_beat <= root_rb_end;
-        clear_q <= beat_q.load;
+        load_beat <= root_ring.load;
+        clear_q <= load_beat;
         rb_end_q <= rb_end_beat;
-        beat_q.load <= root_beat.load;
-        beat_q.step <= root_beat.step;
-        beat_q.rotate <= root_beat.rotate;
         beat_q.near0 <= root_beat.near0;
         beat_q.far0 <= root_beat.far0;
         beat_q.near1 <= root_beat.near1;
         beat_q.far1 <= root_beat.far1;
+        for (int j = 0; j < WIDTH; j++) begin
+          ring_q[j].load <= root_ring.load;
+          ring_q[j].step <= root_ring.step;
+          ring_q[j].rotate <= root_ring.rotate;
+        end
       end
-      beat_q.ring3 <= root_beat.ring3;
-      beat_q.sss <= root_beat.sss;
+      for (int j = 0; j < WIDTH; j++) begin
+        ring_q[j].ring3 <= root_ring.ring3;
+        ring_q[j].sss <= root_ring.sss;
+      end
       beat_q.x1 <= root_beat.x1;
       beat_q.port <= root_beat.port;
       beat_q.re0 <= root_beat.re0;
@@ -568,16 +598,18 @@ module grid_reader
     end
 
     assign beat[c] = beat_q;
+    assign lane_ring[BASE +: WIDTH] = ring_q;
     assign acc_clear[c] = clear_q;
     assign rb_end[c] = rb_end_q;
     assign lane_seed[c] = seed_q;
   end
 
-  // Drain position of the next beat
+  // Drain position of the requested beat
   place_t drain_place;
   logic [3:0] drain_l;
   logic [9:0] drain_pair;
   logic [1:0] drain_third;
+  logic request_bank;
   logic drain_clk;
   logic [DRAIN_LATENCY-1:1] drain_valid;
 
@@ -588,13 +620,14 @@ module grid_reader
     .gclk(drain_clk)
   );
 
+  // Step to the next beat after each request
   always_ff @(posedge drain_clk) begin
     if (rst || drain_start) begin
       drain_place <= '0;
       drain_l <= '0;
       drain_pair <= '0;
       drain_third <= '0;
-    end else if (dreq_valid) begin
+    end else if (drain_valid[1]) begin
       drain_place <= walk(drain_place, 0, 2);
       drain_third <= (drain_third == 2'd2) ? 2'd0 : drain_third + 2'd1;
       if (drain_pair == 10'd599) begin
@@ -606,31 +639,25 @@ module grid_reader
     end
   end
 
-  // Drain requests, registered toward the grid
-  logic [1:0] request_third;
-  logic request_bank;
-  place_t request_place;
-
   always_ff @(posedge drain_clk) begin
     if (rst) begin
       drain_valid <= '0;
     end else begin
       drain_valid <= {drain_valid[DRAIN_LATENCY-2:1], dreq_valid};
     end
-    request_place <= drain_place;
     request_bank <= dreq_bank;
-    drain_symbol <= drain_l;
-    request_third <= drain_third;
   end
 
+  // Drain requests come straight from the position registers
   assign drd_bank = request_bank;
   assign drd_valid0 = drain_valid[1];
-  assign drd_macro0 = request_place[14:11];
-  assign drd_addr0 = request_place[10:0];
+  assign drd_macro0 = drain_place[14:11];
+  assign drd_addr0 = drain_place[10:0];
   assign drd_valid1 = drain_valid[1];
-  assign drd_macro1 = walk(request_place, 0, 1)[14:11];
-  assign drd_addr1 = walk(request_place, 0, 1)[10:0];
-  assign drain_k6 = {request_third, 1'b0};
+  assign drd_macro1 = walk(drain_place, 0, 1)[14:11];
+  assign drd_addr1 = walk(drain_place, 0, 1)[10:0];
+  assign drain_symbol = drain_l;
+  assign drain_k6 = {drain_third, 1'b0};
 
   // Mask flags ride beside the grid read
   logic [DRAIN_LATENCY-1:2][3:0] flag_pipe;
@@ -659,6 +686,6 @@ module grid_reader
 
   // Beats are requested in order from the first
   drain_order : assert property (@(posedge clk) disable iff (rst)
-    dreq_valid |-> !drain_start && dreq_beat == 14'(600 * drain_l + drain_pair));
+    drain_valid[1] |-> !$past(drain_start) && $past(dreq_beat) == 14'(600 * drain_l + drain_pair));
 
 endmodule

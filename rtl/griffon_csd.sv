@@ -324,6 +324,7 @@ module griffon_csd
   logic search_crs0;
   logic search_crs1;
   beat_t [CLUSTERS-1:0] beat;
+  ring_t [NUM_LANES-1:0] lane_ring;
   logic [CLUSTERS-1:0] acc_clear;
   logic [CLUSTERS-1:0] rb_end;
   seed_t [CLUSTERS-1:0] lane_seed;
@@ -357,6 +358,7 @@ module griffon_csd
     .search_crs1(search_crs1),
     .seed(seed),
     .beat(beat),
+    .lane_ring(lane_ring),
     .acc_clear(acc_clear),
     .rb_end(rb_end),
     .lane_seed(lane_seed),
@@ -435,6 +437,7 @@ module griffon_csd
       .rst(rst),
       .scan_en(scan_en),
       .beat(beat[j/8]),
+      .ring(lane_ring[j]),
       .acc_clear(acc_clear[j/8]),
       .rb_end(rb_end[j/8]),
       .seed(lane_seed[j/8]),

@@ -46,6 +46,9 @@ module history_step
     logic [1:0] det;
     logic [1:0][1:0] code;
     logic [1:0] mbsfn_ok;
+    logic [1:0] exists;
+    logic [1:0] in_range;
+    logic [1:0][3:0] old;
     logic [1:0][31:0] m0;
   } compared_t;
 
@@ -53,9 +56,20 @@ module history_step
   logic [1:0] det_now;
   logic [1:0][1:0] code_now;
   logic [1:0] mbsfn_now;
+  logic [1:0] exists_now;
+  logic [1:0] in_range_now;
+  logic [1:0][3:0] old_now;
+  logic [63:0] old_source;
+  logic [63:0] old_word;
+
+  // Old entries come with the first word read of a history word
+  assign old_source = (arrived_q[2:0] == 3'd0) ? hist_rdata : old_word;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
+      exists_now[e] = {arrived_q, 1'(e)} < 9'(LTE_IDS);
+      old_now[e] = usable ? old_source[{arrived_q[2:0], 1'(e), 2'd0} +: 4] : 4'd0;
+      in_range_now[e] = exists_now[e] && {arrived_q, 1'(e)} >= lte_first && {arrived_q, 1'(e)} <= lte_last;
       det_now[e] = crs_rdata[0][32*e +: 32] >= lte_threshold;
       mbsfn_now[e] = crs_rdata[0][32*e +: 32] >= mbsfn_threshold;
       if (crs_rdata[2][32*e +: 32] >= lte_threshold && crs_rdata[3][32*e +: 32] >= lte_threshold) begin
@@ -69,7 +83,6 @@ module history_step
   end
 
   // Update stage: both identities of a word at once
-  logic [63:0] old_word;
   logic [63:0] new_word;
   logic [1:0][3:0] fresh;
   logic [1:0] reported;
@@ -89,18 +102,12 @@ module history_step
   always_comb begin
     ctrl_set = '0;
     for (int e = 0; e < 2; e++) begin
-      logic [8:0] id;
-      logic exists;
-      logic in_range;
       logic [3:0] old;
-      id = {compared.q, 1'(e)};
-      exists = id < 9'(LTE_IDS);
-      in_range = exists && id >= lte_first && id <= lte_last;
-      old = usable ? old_word[4 * id[3:0] +: 4] : 4'd0;
+      old = compared.old[e];
       mbsfn_entry[e] = 1'b0;
-      if (!exists) begin
+      if (!compared.exists[e]) begin
         fresh[e] = 4'd0;
-      end else if (!in_range) begin
+      end else if (!compared.in_range[e]) begin
         fresh[e] = old;
       end else if (compared.det[e]) begin
         fresh[e] = {1'b0, compared.code[e], 1'b1};
@@ -110,8 +117,8 @@ module history_step
       end else begin
         fresh[e] = 4'd0;
       end
-      counted[e] = in_range && compared.det[e];
-      reported[e] = in_range && fresh[e][0];
+      counted[e] = compared.in_range[e] && compared.det[e];
+      reported[e] = compared.in_range[e] && fresh[e][0];
       if (compared.valid && !second && mbsfn_entry[e]) begin
         ctrl_set[0] |= 6'b1 << (v_even + 3'(e));
         if (old[2:1] != 2'd0) begin
@@ -182,6 +189,9 @@ module history_step
         compared.det <= det_now;
         compared.code <= code_now;
         compared.mbsfn_ok <= mbsfn_now;
+        compared.exists <= exists_now;
+        compared.in_range <= in_range_now;
+        compared.old <= old_now;
         compared.m0 <= {crs_rdata[0][63:32], crs_rdata[0][31:0]};
       end
       second <= double;

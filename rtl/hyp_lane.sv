@@ -9,6 +9,7 @@ module hyp_lane
   input logic rst,
   input logic scan_en,
   input beat_t beat,
+  input ring_t ring,
   input logic acc_clear,
   input logic rb_end,
   input seed_t seed,
@@ -32,12 +33,12 @@ module hyp_lane
   logic [5:0] vsel;
   logic active;
 
-  logic [31:0] y;
+  logic [16:0] term_i;
+  logic [16:0] term_q;
+  logic neg_i;
+  logic neg_q;
   logic pilot;
-  logic [1:0] port;
-  logic neg_a;
-  logic neg_b;
-  logic qpsk;
+  logic [3:0] port;
 
   logic [3:0][ACC_W-1:0] acc_i;
   logic [3:0][ACC_W-1:0] acc_q;
@@ -63,32 +64,32 @@ module hyp_lane
   logic [STATE_W-1:0] tail;
 
   always_comb begin
-    if (beat.sss) begin
+    if (ring.sss) begin
       advanced = {head[STATE_W-1:14], x1s_step(head[13:7]), head[4] ^ head[0], head[6:1]};
     end else begin
       advanced = x2_step(x2_step(head));
     end
-    tail = beat.step ? advanced : head;
+    tail = ring.step ? advanced : head;
   end
 
   clock_gate u_head_gate (
     .clk(clk),
-    .en(rst | beat.load | (active & (beat.step | beat.rotate))),
+    .en(rst | ring.load | (active & (ring.step | ring.rotate))),
     .test_en(scan_en),
     .gclk(head_clk)
   );
 
   clock_gate u_body_gate (
     .clk(clk),
-    .en(rst | beat.load | (active & beat.rotate)),
+    .en(rst | ring.load | (active & ring.rotate)),
     .test_en(scan_en),
     .gclk(body_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (beat.load) begin
+    if (ring.load) begin
       head <= shadow[0];
-    end else if (beat.rotate) begin
+    end else if (ring.rotate) begin
       head <= body[1];
     end else begin
       head <= advanced;
@@ -97,11 +98,11 @@ module hyp_lane
 
   // Rotate the body; NR passes close the ring after three streams
   always_ff @(posedge body_clk) begin
-    if (beat.load) begin
+    if (ring.load) begin
       body <= shadow[RING-1:1];
     end else begin
       body[1] <= body[2];
-      body[2] <= beat.ring3 ? tail : body[3];
+      body[2] <= ring.ring3 ? tail : body[3];
       body[3] <= body[4];
       body[4] <= body[5];
       body[5] <= tail;
@@ -111,7 +112,7 @@ module hyp_lane
   // Lane flags at pass start
   clock_gate u_flag_gate (
     .clk(clk),
-    .en(rst | beat.load),
+    .en(rst | ring.load),
     .test_en(scan_en),
     .gclk(flag_clk)
   );
@@ -145,47 +146,53 @@ module hyp_lane
     .gclk(lane_clk)
   );
 
+  // Pick the QPSK or SSS terms of the pilot; QPSK takes I + Q or I - Q
+  element_t picked;
+  logic c0;
+  logic c1;
+  logic d;
+
+  assign picked = (hit1_near | hit1_far) ? beat.re1 : beat.re0;
+  assign c0 = beat.x1[0] ^ head[0];
+  assign c1 = beat.x1[1] ^ head[1];
+  assign d = head[0] ^ head[7];
+
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       pilot <= 1'b0;
     end else begin
       pilot <= hit0_near | hit0_far | hit1_near | hit1_far;
     end
-    y <= (hit1_near | hit1_far) ? beat.re1 : beat.re0;
-    port <= beat.port ^ {1'b0, hit0_far | hit1_far};
-    neg_a <= beat.sss ? head[0] ^ head[7] : beat.x1[0] ^ head[0];
-    neg_b <= beat.x1[1] ^ head[1];
-    qpsk <= ~beat.sss;
+    port <= 4'b1 << (beat.port ^ {1'b0, hit0_far | hit1_far});
+    if (ring.sss) begin
+      term_i <= 17'(signed'(picked.i));
+      term_q <= 17'(signed'(picked.q));
+      neg_i <= d;
+      neg_q <= d;
+    end else begin
+      term_i <= (c0 ^ c1) ? picked.diff : picked.sum;
+      term_q <= (c0 ^ c1) ? picked.sum : picked.diff;
+      neg_i <= c0;
+      neg_q <= !c1;
+    end
   end
 
-  // Add the pilot contribution to its port
-  logic signed [ACC_W-1:0] y_i;
-  logic signed [ACC_W-1:0] y_q;
+  // Add the pilot contribution to its port; a negation enters as a carry
   logic [ACC_W-1:0] base_i;
   logic [ACC_W-1:0] base_q;
-  logic [ACC_W-1:0] term_i1;
-  logic [ACC_W-1:0] term_i2;
-  logic [ACC_W-1:0] term_q1;
-  logic [ACC_W-1:0] term_q2;
-  logic [ACC_W-1:0] carry_i;
-  logic [ACC_W-1:0] carry_q;
   logic zero;
 
-  assign y_i = ACC_W'(signed'(y[15:0]));
-  assign y_q = ACC_W'(signed'(y[31:16]));
-  assign base_i = acc_i[port];
-  assign base_q = acc_q[port];
+  always_comb begin
+    base_i = '0;
+    base_q = '0;
+    for (int p = 0; p < 4; p++) begin
+      base_i |= acc_i[p] & {ACC_W{port[p]}};
+      base_q |= acc_q[p] & {ACC_W{port[p]}};
+    end
+  end
 
-  // Negate by inversion; the missing ones enter as carries
-  assign term_i1 = y_i ^ {ACC_W{neg_a}};
-  assign term_i2 = qpsk ? (y_q ^ {ACC_W{neg_b}}) : '0;
-  assign term_q1 = y_q ^ {ACC_W{neg_a}};
-  assign term_q2 = qpsk ? (y_i ^ {ACC_W{~neg_b}}) : '0;
-
-  assign carry_i = {(base_i[ACC_W-2:0] & term_i1[ACC_W-2:0]) | (base_i[ACC_W-2:0] & term_i2[ACC_W-2:0]) | (term_i1[ACC_W-2:0] & term_i2[ACC_W-2:0]), neg_a};
-  assign carry_q = {(base_q[ACC_W-2:0] & term_q1[ACC_W-2:0]) | (base_q[ACC_W-2:0] & term_q2[ACC_W-2:0]) | (term_q1[ACC_W-2:0] & term_q2[ACC_W-2:0]), neg_a};
-  assign sum_i = (base_i ^ term_i1 ^ term_i2) + carry_i + ACC_W'(qpsk & neg_b);
-  assign sum_q = (base_q ^ term_q1 ^ term_q2) + carry_q + ACC_W'(qpsk & !neg_b);
+  assign sum_i = base_i + (ACC_W'(signed'(term_i)) ^ {ACC_W{neg_i}}) + ACC_W'(neg_i);
+  assign sum_q = base_q + (ACC_W'(signed'(term_q)) ^ {ACC_W{neg_q}}) + ACC_W'(neg_q);
 
   assign zero = rst | rb_end | acc_clear;
 
@@ -195,7 +202,7 @@ module hyp_lane
 
     clock_gate u_acc_gate (
       .clk(clk),
-      .en(zero | (active & pilot & (port == 2'(p)))),
+      .en(zero | (active & pilot & port[p])),
       .test_en(scan_en),
       .gclk(acc_clk[p])
     );
@@ -224,7 +231,7 @@ module hyp_lane
 
   always_ff @(posedge hold_clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (pilot && port == 2'(p)) begin
+      if (pilot && port[p]) begin
         hold[p] <= {sum_i[ACC_W-1:6], sum_q[ACC_W-1:6]};
       end else begin
         hold[p] <= {acc_i[p][ACC_W-1:6], acc_q[p][ACC_W-1:6]};

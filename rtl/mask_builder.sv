@@ -78,9 +78,10 @@ module mask_builder (
       end
     end
 
+    // Clock the searched bank's set; its detections come late in the cycle
     clock_gate u_set_gate (
       .clk(clk),
-      .en(rst | (mine & (clear | (|detect) | (|ctrl_set) | mbsfn_set))),
+      .en(rst | mine),
       .test_en(scan_en),
       .gclk(set_clk)
     );

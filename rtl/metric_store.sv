@@ -59,6 +59,7 @@ module metric_store
   } step_t;
 
   step_t merge;
+  step_t late;
   logic write_pending;
   logic [7:0] write_addr;
 
@@ -82,7 +83,7 @@ module metric_store
   assign issue = running && !(first_of_word && write_pending);
   assign wb_read = issue;
   assign wb_lane = LANE_W'(lane);
-  assign wb_busy = running | merge.valid | write_pending;
+  assign wb_busy = running | merge.valid | late.valid | write_pending;
 
   clock_gate u_store_gate (
     .clk(clk),
@@ -95,6 +96,7 @@ module metric_store
     if (rst) begin
       running <= 1'b0;
       merge.valid <= 1'b0;
+      late.valid <= 1'b0;
       write_pending <= 1'b0;
     end else begin
       if (wb_start) begin
@@ -112,13 +114,18 @@ module metric_store
         end
       end
       merge.valid <= issue;
-      write_pending <= merge.valid && merge.last;
+      late.valid <= merge.valid && !lte;
+      write_pending <= lte ? merge.valid && merge.last : late.valid && late.last;
     end
     merge.first <= first_of_word;
     merge.last <= last_of_word;
     merge.word <= word;
     merge.id <= id;
-    write_addr <= merge.word;
+    late.first <= merge.first;
+    late.last <= merge.last;
+    late.word <= merge.word;
+    late.id <= merge.id;
+    write_addr <= lte ? merge.word : late.word;
   end
 
   // Macro access: word read with the first lane, write after the last
@@ -130,27 +137,51 @@ module metric_store
   assign write_word = write_pending;
   assign store_addr = write_word ? write_addr : word;
 
-  // Merge each lane into its word
+  // Merge each lane into its word. An NR word compares with what the macro
+  // holds, so its read data and new field are registered first, a cycle later.
   logic [3:0][63:0] working;
+  logic [63:0] nr_held;
+  logic [15:0] field_value;
+  logic [12:0] best;
+  logic [3:0] field_hot;
+  logic write_always;
   logic [63:0] nr_base;
   logic [63:0] nr_merged;
-  logic [1:0] field;
-  logic [2:0] index;
-  logic [12:0] best;
   logic [12:0] stored;
+  logic nr_hit;
+  logic [1:0] field_now;
 
-  assign nr_base = merge.first ? nr_rdata : working[1];
-  assign field = sss ? merge.id[1:0] : merge.id[4:3];
-  assign index = merge.id[2:0];
-  assign best = (wb_metric[1][31:29] != '0) ? '1 : wb_metric[1][28:16];
-  assign stored = nr_base[16 * field +: 13];
+  assign field_now = sss ? merge.id[1:0] : merge.id[4:3];
+
+  always_ff @(posedge store_clk) begin
+    if (merge.valid && !lte) begin
+      if (merge.first) begin
+        nr_held <= nr_rdata;
+      end
+      best <= (wb_metric[1][31:29] != '0) ? '1 : wb_metric[1][28:16];
+      if (sss) begin
+        field_value <= (wb_metric[1][31:24] != '0) ? '1 : wb_metric[1][23:8];
+      end else begin
+        field_value <= {merge.id[2:0], (wb_metric[1][31:29] != '0) ? 13'h1FFF : wb_metric[1][28:16]};
+      end
+      field_hot <= 4'b1 << field_now;
+      write_always <= sss || merge.id[2:0] == 3'd0;
+      nr_hit <= sss && wb_metric[1] >= nr_threshold;
+    end
+  end
+
+  assign nr_base = late.first ? nr_held : working[1];
 
   always_comb begin
+    stored = '0;
+    for (int f = 0; f < 4; f++) begin
+      stored |= nr_base[16 * f +: 13] & {13{field_hot[f]}};
+    end
     nr_merged = nr_base;
-    if (sss) begin
-      nr_merged[16 * field +: 16] = (wb_metric[1][31:24] != '0) ? '1 : wb_metric[1][23:8];
-    end else if (index == 3'd0 || best > stored) begin
-      nr_merged[16 * field +: 16] = {index, best};
+    for (int f = 0; f < 4; f++) begin
+      if (field_hot[f] && (write_always || best > stored)) begin
+        nr_merged[16 * f +: 16] = field_value;
+      end
     end
   end
 
@@ -164,18 +195,16 @@ module metric_store
   end
 
   always_ff @(posedge store_clk) begin
-    if (merge.valid) begin
-      if (lte) begin
-        working <= crs_merged;
-      end else begin
-        working[1] <= nr_merged;
-      end
+    if (merge.valid && lte) begin
+      working <= crs_merged;
+    end else if (late.valid) begin
+      working[1] <= nr_merged;
     end
   end
 
   // NR cells found, in lane order
-  assign nr_found = merge.valid && sss && wb_metric[1] >= nr_threshold;
-  assign nr_found_id = merge.id;
+  assign nr_found = late.valid && nr_hit;
+  assign nr_found_id = late.id;
 
   // CRS macros of the four ports
   for (genvar p = 0; p < 4; p++) begin : g_crs

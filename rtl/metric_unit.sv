@@ -323,7 +323,14 @@ module metric_unit
   assign detect = acc_valid & acc_last & compare_q & (acc_value >= threshold_q);
   assign detect_v = acc_v;
 
-  assign busy = (|full) | (|cluster_valid) | root_valid | sq1_valid | sq2_valid | acc_valid;
+  // Busy is registered, so it lags by a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|full) | (|cluster_valid) | root_valid | sq1_valid | sq2_valid | acc_valid;
+    end
+  end
 
   // A lone sum is compared in the sixth cycle after it enters holding, so the
   // mask bit it sets is in force in the seventh

@@ -122,10 +122,14 @@ module search_ctrl
   } search_desc_t;
 
   bank_state_t [1:0] bank_state;
-  search_desc_t [1:0] bank_desc;
+  search_desc_t waiting;
+  search_desc_t desc;
   logic oldest;
   logic draining_bank;
+  search_t search;
+  logic search_open;
   logic desc_clk;
+  logic search_desc_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,8 +167,20 @@ module search_ctrl
     .gclk(desc_clk)
   );
 
+  clock_gate u_search_desc_gate (
+    .clk(clk),
+    .en(rst | search_open),
+    .test_en(scan_en),
+    .gclk(search_desc_clk)
+  );
+
+  always_ff @(posedge search_desc_clk) begin
+    desc <= waiting;
+  end
+
+  // A full bank waits only while the other one is searched, so one register holds it
   always_ff @(posedge desc_clk) begin
-    bank_desc[fill_bank] <= '{
+    waiting <= '{
       carrier: fill_desc.carrier,
       frame: fill_desc.frame,
       subframe: fill_desc.subframe,
@@ -185,11 +201,8 @@ module search_ctrl
   end
 
   // Search sequence of one bank
-  search_t search;
   logic written_back;
   logic ssb_next;
-  logic search_open;
-  search_desc_t desc;
   logic lte_run;
   logic nr_run;
   logic lte_done;
@@ -197,7 +210,6 @@ module search_ctrl
   logic mbsfn_declared;
 
   assign search_open = search == SEARCH_IDLE && bank_state[oldest] == BANK_FULL;
-  assign desc = bank_desc[search_bank];
   assign lte_run = desc.lte_en && desc.lte_first <= desc.lte_last;
   assign nr_run = desc.nr_en && desc.ssb && desc.nr_first <= desc.nr_last;
   assign ssb_sym = desc.ssb_sym;
@@ -235,19 +247,20 @@ module search_ctrl
   // Passes: the kind in progress, its identity range and the pass at hand
   pass_kind_t kind;
   logic [9:0] first_id;
-  logic [9:0] last_id;
+  logic [9:0] remaining;
   logic [9:0] base;
   logic [9:0] next_base;
   logic [5:0] count;
   logic more;
 
-  function automatic logic [5:0] lanes_from(input logic [9:0] from, input logic [9:0] upto);
-    lanes_from = (upto - from >= 10'(NUM_LANES - 1)) ? 6'(NUM_LANES) : 6'(upto - from + 10'd1);
+  // Lanes of a pass with so many identities after its first
+  function automatic logic [5:0] lanes_of(input logic [9:0] rest);
+    lanes_of = (rest >= 10'(NUM_LANES - 1)) ? 6'(NUM_LANES) : 6'(rest + 10'd1);
   endfunction
 
   assign next_base = base + 10'(NUM_LANES);
-  assign more = next_base <= last_id && next_base > base;
-  assign count = lanes_from(base, last_id);
+  assign more = remaining >= 10'(NUM_LANES);
+  assign count = lanes_of(remaining);
 
   // Seed preparation of the coming pass
   logic prep_pending;
@@ -342,18 +355,33 @@ module search_ctrl
   logic header;
   logic trailer;
 
-  assign rptw_valid = header | trailer | history_entry_valid | nr_entry_valid;
-  assign rptw_last = trailer;
+  logic report_clk;
+  logic report_write;
 
-  always_comb begin
-    if (header) begin
-      rptw_data = {MARKER, TYPE_REPORT, desc.carrier, desc.frame, desc.subframe, desc.ssb, 28'd0};
-    end else if (trailer) begin
-      rptw_data = {ENTRY_TRAILER, mbsfn_declared, nr_done, lte_done, lte_done ? lte_total : 9'd0, nr_total, 24'd0, drop_count};
-    end else if (history_entry_valid) begin
-      rptw_data = history_entry;
+  assign report_write = header | trailer | history_entry_valid | nr_entry_valid;
+
+  clock_gate u_report_gate (
+    .clk(clk),
+    .en(rst | report_write | rptw_valid),
+    .test_en(scan_en),
+    .gclk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (rst) begin
+      rptw_valid <= 1'b0;
     end else begin
-      rptw_data = nr_entry;
+      rptw_valid <= report_write;
+    end
+    rptw_last <= trailer;
+    if (header) begin
+      rptw_data <= {MARKER, TYPE_REPORT, desc.carrier, desc.frame, desc.subframe, desc.ssb, 28'd0};
+    end else if (trailer) begin
+      rptw_data <= {ENTRY_TRAILER, mbsfn_declared, nr_done, lte_done, lte_done ? lte_total : 9'd0, nr_total, 24'd0, drop_count};
+    end else if (history_entry_valid) begin
+      rptw_data <= history_entry;
+    end else begin
+      rptw_data <= nr_entry;
     end
   end
 
@@ -388,7 +416,7 @@ module search_ctrl
   task automatic begin_passes(input pass_kind_t start_kind, input logic [9:0] from, input logic [9:0] upto);
     kind <= start_kind;
     first_id <= from;
-    last_id <= upto;
+    remaining <= upto - from;
     base <= from;
   endtask
 
@@ -443,14 +471,14 @@ module search_ctrl
             prep_delay <= '0;
             prep_kind <= PASS_LTE;
             prep_base <= 10'(desc.lte_first);
-            prep_count <= lanes_from(10'(desc.lte_first), 10'(desc.lte_last));
+            prep_count <= lanes_of(10'(desc.lte_last - desc.lte_first));
           end else if (nr_run) begin
             begin_passes(PASS_SSS, desc.nr_first, desc.nr_last);
             prep_pending <= 1'b1;
             prep_delay <= '0;
             prep_kind <= PASS_SSS;
             prep_base <= desc.nr_first;
-            prep_count <= lanes_from(desc.nr_first, desc.nr_last);
+            prep_count <= lanes_of(desc.nr_last - desc.nr_first);
           end
         end
 
@@ -471,12 +499,12 @@ module search_ctrl
               prep_pending <= 1'b1;
               prep_kind <= kind;
               prep_base <= next_base;
-              prep_count <= lanes_from(next_base, last_id);
+              prep_count <= lanes_of(remaining - 10'(NUM_LANES));
             end else if (kind == PASS_LTE && nr_run) begin
               prep_pending <= 1'b1;
               prep_kind <= PASS_SSS;
               prep_base <= desc.nr_first;
-              prep_count <= lanes_from(desc.nr_first, desc.nr_last);
+              prep_count <= lanes_of(desc.nr_last - desc.nr_first);
             end
           end
         end
@@ -485,6 +513,7 @@ module search_ctrl
           if (more) begin
             search <= SEARCH_PASS;
             base <= next_base;
+            remaining <= remaining - 10'(NUM_LANES);
           end else begin
             search <= SEARCH_FINISH;
           end
@@ -509,7 +538,7 @@ module search_ctrl
             prep_delay <= '0;
             prep_kind <= PASS_DMRS;
             prep_base <= '0;
-            prep_count <= lanes_from('0, 10'(8 * cells - 1));
+            prep_count <= lanes_of(10'(8 * cells - 1));
           end
         end
 
@@ -575,8 +604,8 @@ module search_ctrl
   end
 
   // The gap from the last read to the next first read is at most 100 cycles:
-  // eight cycles until reading falls, the quiet ones, and two to the first read
+  // nine cycles until reading falls, the quiet ones, and two to the first read
   pass_gap : assert property (@(posedge clk) disable iff (rst)
-    pass_start && base != first_id |-> 8 + quiet + 2 <= 100);
+    pass_start && base != first_id |-> 9 + quiet + 2 <= 100);
 
 endmodule

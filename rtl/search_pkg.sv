@@ -26,21 +26,33 @@ package search_pkg;
   localparam int NR_RBS = 20;
   localparam int NR_BUSY = 24;
 
-  // Lane broadcast of one read beat
+  // Sequence ring controls of one read beat, one copy a lane
   typedef struct packed {
     logic load;
     logic step;
     logic rotate;
     logic ring3;
     logic sss;
+  } ring_t;
+
+  // One RE as the lanes take it: I, Q, I + Q and I - Q
+  typedef struct packed {
+    logic [16:0] diff;
+    logic [16:0] sum;
+    logic [15:0] q;
+    logic [15:0] i;
+  } element_t;
+
+  // Lane broadcast of one read beat
+  typedef struct packed {
     logic [1:0] x1;
     logic [1:0] port;
     logic [5:0] near0;
     logic [5:0] far0;
     logic [5:0] near1;
     logic [5:0] far1;
-    logic [31:0] re0;
-    logic [31:0] re1;
+    element_t re0;
+    element_t re1;
   } beat_t;
 
   // Seed word for the lane shadows
