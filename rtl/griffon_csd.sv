@@ -4,7 +4,7 @@ module griffon_csd
   import griffon_pkg::*;
   import search_pkg::*;
 #(
-  parameter int NUM_LANES = 32
+  parameter int NUM_LANES = 19
 ) (
   input logic clk_core,
   input logic clk_fe,
