@@ -16,12 +16,13 @@ from model.checks import lanes_check  # noqa: E402
 from model.engine import run_stream  # noqa: E402
 from model.grid import SUBCARRIERS, SYMBOLS, pack_beats, static_flags, unpack_beats  # noqa: E402
 from model.hexio import write_expected, write_stimulus  # noqa: E402
-from model.search import crs_flag_map, sss_metrics  # noqa: E402
+from model.cycles import stream_cycles  # noqa: E402
+from model.search import SearchCore, crs_flag_map, sss_metrics  # noqa: E402
 from model.sequences import (CRS_PORTS, CRS_SYMBOLS, SSS_FIRST, SSS_LENGTH, crs_qpsk,  # noqa: E402
                              dmrs_places, dmrs_qpsk, sss_table)
 from model.stream import (CONTROL, LTE_RANGE, LTE_THRESHOLD, MBSFN_THRESHOLD,  # noqa: E402
                           NR_RANGE, NR_THRESHOLD, BANDWIDTH_RBS, REGISTER_RESET, REGISTER_STORED, SSB_POS, TYPE_CONFIG,
-                          TYPE_SUBFRAME, Descriptor, header_word, write_word)
+                          TYPE_SUBFRAME, Descriptor, Ingest, header_word, split_packets, write_word)
 from model.summary import describe  # noqa: E402
 
 # signal levels, per I or Q component
@@ -284,36 +285,46 @@ def margins(case, run):
 
 def case_smoke(seed):
     case = Case("smoke", seed, "one short subframe search for quick runs")
-    case.config(0, [(CONTROL, control(cfi=1)), (LTE_RANGE, span(0, 31)), (NR_RANGE, span(0, 31)),
+
+    # ten LTE identities leave lanes idle in the pass at every NUM_LANES
+    case.config(0, [(CONTROL, control(cfi=1)), (LTE_RANGE, span(0, 9)), (NR_RANGE, span(0, 31)),
                     (SSB_POS, ssb_position(10, 7)), (LTE_THRESHOLD, LTE_LEVEL),
                     (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)])
-    case.subframe(0, 1, 3, 1, lte=[LteCell(11, 2)], nr=[NrCell(20, 3)])
+    case.subframe(0, 1, 3, 1, lte=[LteCell(5, 2)], nr=[NrCell(20, 3)])
     return case
 
 
 def case_workload(seed):
-    case = Case("workload", seed, "4 subframes on 3 carriers with an SSB in every subframe")
+    case = Case("workload", seed, "a full-range subframe with 17 NR cells between reduced ones on two other carriers")
     setups = {
-        0: [(CONTROL, control(cfi=2, bandwidth=5)), (LTE_RANGE, span(0, 503)), (NR_RANGE, span(0, 63)),
+        0: [(CONTROL, control(cfi=2, bandwidth=5)), (LTE_RANGE, span(0, 503)), (NR_RANGE, span(0, 1007)),
             (SSB_POS, ssb_position(40, 3))],
-        1: [(CONTROL, control(cfi=1, bandwidth=3)), (LTE_RANGE, span(200, 263)), (NR_RANGE, span(300, 363)),
+        1: [(CONTROL, control(cfi=1, bandwidth=3)), (LTE_RANGE, span(200, 215)), (NR_RANGE, span(300, 315)),
             (SSB_POS, ssb_position(20, 8))],
-        2: [(CONTROL, control(cfi=3, bandwidth=4)), (LTE_RANGE, span(0, 40)), (NR_RANGE, span(900, 963)),
+        2: [(CONTROL, control(cfi=3, bandwidth=4)), (LTE_RANGE, span(0, 15)), (NR_RANGE, span(900, 915)),
             (SSB_POS, ssb_position(45, 0))],
     }
     for carrier, writes in setups.items():
         bandwidth = (writes[0][1] >> 4) & 7
         case.config(carrier, writes + [(LTE_THRESHOLD, lte_level(bandwidth)), (MBSFN_THRESHOLD, MBSFN_LEVEL),
                                        (NR_THRESHOLD, NR_LEVEL)])
-    cells = {
-        0: ([LteCell(101, 2), LteCell(250, 1), LteCell(402, 4)], [12, 45]),
-        1: ([LteCell(210, 2), LteCell(257, 1)], [310, 333]),
-        2: ([LteCell(7, 4), LteCell(20, 2)], [901, 950]),
-    }
-    for subframe in range(4):
-        for carrier, (lte, nr_ids) in cells.items():
-            nr = [NrCell(n, (subframe + carrier + j) % 8) for j, n in enumerate(nr_ids)]
-            case.subframe(carrier, 100, subframe, 1, lte=lte, nr=nr)
+
+    # reduced search, SSB partly outside the 50 RBs
+    case.subframe(1, 100, 0, 1, lte=[LteCell(210, 2)], nr=[NrCell(310, 5)])
+
+    # full ranges with more NR cells than the list holds, so every step runs at its largest
+    lte = [LteCell(101, 2), LteCell(250, 1), LteCell(402, 4)]
+    identities = sorted(case.rng.choice(1008, 24, replace=False).tolist())
+    nr = [NrCell(n, n % 8, 700, 700) for n in identities]
+    grid = case.grid(0, 100, 1, 1, lte=lte, nr=nr)
+    threshold = rank_threshold(case, grid, 0, 100, 1, 1008, 17)
+    case.config(0, [(NR_THRESHOLD, threshold)])
+    case.subframe(0, 100, 1, 1, lte=lte, nr=nr, grid=grid,
+                  expect=Expect(lte={101: (0, 1), 250: (0, 0), 402: (0, 2)}, nr_total=17,
+                                note="full LTE and NR ranges, NR list cut at 16, 8 SSB-index passes at 16 lanes"))
+
+    # reduced search with a 4-port cell at 75 RBs
+    case.subframe(2, 100, 2, 1, lte=[LteCell(7, 4)], nr=[NrCell(901, 2)])
     return case
 
 
@@ -321,45 +332,39 @@ def case_config_order(seed):
     case = Case("config_order", seed, "configuration between subframes, generation change and reset values")
     lte_setup = [(LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)]
 
-    # carrier 0 searches long enough for carrier 3 to wait
-    case.config(0, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(0, 255))] + lte_setup)
-    case.config(3, [(CONTROL, control()), (LTE_RANGE, span(100, 163)), (NR_RANGE, span(0, 31)),
+    # carrier 2 writes LTE_THRESHOLD twice in one packet
+    case.config(2, [(CONTROL, control(nr=0)), (LTE_RANGE, span(64, 79)), (LTE_THRESHOLD, 0),
+                    (MBSFN_THRESHOLD, MBSFN_LEVEL), (LTE_THRESHOLD, LTE_LEVEL)])
+    case.config(6, [(CONTROL, control(nr=0)), (LTE_RANGE, span(0, 15))])
+    case.config(3, [(CONTROL, control()), (LTE_RANGE, span(128, 143)), (NR_RANGE, span(0, 31)),
                     (SSB_POS, ssb_position(30, 3))] + lte_setup)
-    case.subframe(0, 7, 0, 0, lte=[LteCell(30, 2)])
-    case.subframe(3, 7, 4, 1, lte=[LteCell(130, 2)], nr=[NrCell(7, 1)])
+    case.subframe(2, 7, 0, 0, lte=[LteCell(70, 2)])
 
-    # reconfigure carrier 3 while its subframe waits
-    case.config(3, [(LTE_RANGE, span(96, 159)), (NR_THRESHOLD, 0x7FFF_FFFF)])
-    case.subframe(3, 7, 5, 1, lte=[LteCell(130, 2, mbsfn=True)], nr=[NrCell(7, 1)],
-                  expect=Expect(note="history of an older generation is not used; new NR threshold"))
+    # carrier 6 at reset thresholds would clear cell 70 if the history were not kept per carrier
+    case.subframe(6, 7, 1, 0, lte=[LteCell(12, 2)], expect=Expect(note="thresholds at reset"))
+    case.subframe(3, 7, 4, 1, lte=[LteCell(130, 2), LteCell(140, 1)], nr=[NrCell(7, 1)])
 
-    # change carrier 0 between its subframes
-    case.config(0, [(CONTROL, control(nr=0, cfi=3, bandwidth=3)), (LTE_THRESHOLD, lte_level(3))])
-    case.subframe(0, 7, 1, 0, lte=[LteCell(30, 2)])
+    # reconfigure carrier 3 before its subframe's history step
+    case.config(3, [(LTE_RANGE, span(120, 135)), (NR_THRESHOLD, 0x7FFF_FFFF)])
+    case.subframe(3, 7, 5, 1, lte=[LteCell(130, 2, mbsfn=True), LteCell(140, 1)], nr=[NrCell(7, 1)],
+                  expect=Expect(note="history of an older generation is not used; new range without 140 "
+                                     "and new NR threshold"))
 
-    # search carriers at reset values
+    # search a carrier at reset values
     case.subframe(5, 7, 2, 1, lte=[LteCell(40, 2)], nr=[NrCell(9, 0)],
                   expect=Expect(note="carrier never configured"))
-    case.config(6, [(CONTROL, control(nr=0)), (LTE_RANGE, span(0, 31))])
-    case.subframe(6, 7, 3, 0, lte=[LteCell(12, 2)], expect=Expect(note="thresholds at reset"))
 
     # wrap the generation of carrier 2 after 16 commits
-    case.config(2, [(CONTROL, control(nr=0)), (LTE_RANGE, span(64, 95)), (LTE_THRESHOLD, 0),
-                    (MBSFN_THRESHOLD, MBSFN_LEVEL), (LTE_THRESHOLD, LTE_LEVEL)])
-    case.subframe(2, 8, 0, 0, lte=[LteCell(70, 2)])
     for _ in range(16):
         case.config(2, [(MBSFN_THRESHOLD, MBSFN_LEVEL)])
     case.subframe(2, 8, 1, 0, lte=[LteCell(70, 2, mbsfn=True)],
                   expect=Expect(lte={70: (1, 1)}, mbsfn=1, note="generation wrapped to the same value"))
-    case.config(2, [(MBSFN_THRESHOLD, MBSFN_LEVEL)])
-    case.subframe(2, 8, 2, 0, lte=[LteCell(70, 2, mbsfn=True)],
-                  expect=Expect(note="generation changed"))
     return case
 
 
 def case_malformed(seed):
-    case = Case("malformed", seed, "every packet error, each followed by good packets")
-    case.config(1, [(CONTROL, control()), (LTE_RANGE, span(0, 31)), (NR_RANGE, span(0, 31)),
+    case = Case("malformed", seed, "every packet error between two good subframes")
+    case.config(1, [(CONTROL, control()), (LTE_RANGE, span(0, 15)), (NR_RANGE, span(0, 31)),
                     (SSB_POS, ssb_position(50, 4)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
                     (NR_THRESHOLD, NR_LEVEL)])
     lte = [LteCell(9, 2)]
@@ -367,16 +372,16 @@ def case_malformed(seed):
     case.subframe(1, 3, 0, 1, lte=lte, nr=nr)
     zero_threshold = write_word(LTE_THRESHOLD, 0)
 
-    # bad headers
+    # bad headers, each dropped up to its tlast whatever its length
     case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1, marker=0x6C5C)] + case.noise_body(20))
     case.packet([header_word(0, 1, 3, 1, 1)] + case.noise_body(5))
     case.packet([header_word(3, 1, 3, 1, 1)] + case.noise_body(5))
-    i_part, q_part = case.grid(1, 3, 1, 1, lte, nr)
-    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 12, 1)] + pack_beats(i_part, q_part))
+    case.packet([header_word(TYPE_SUBFRAME, 1, 3, 12, 1)] + case.noise_body(20))
     case.packet([header_word(TYPE_CONFIG, 1, writes=0), zero_threshold])
     case.packet([header_word(TYPE_CONFIG, 1, writes=17)] + [zero_threshold] * 17)
 
     # wrong lengths and addresses
+    i_part, q_part = case.grid(1, 3, 1, 1, lte, nr)
     case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1)] + pack_beats(i_part, q_part)[:100])
     case.packet([header_word(TYPE_CONFIG, 1, writes=3)] + [zero_threshold] * 4)
     case.packet([header_word(TYPE_CONFIG, 1, writes=4)] + [zero_threshold] * 2)
@@ -384,81 +389,97 @@ def case_malformed(seed):
     case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1)])
     case.packet([header_word(TYPE_CONFIG, 1, writes=1)])
 
-    # the generation must be unchanged, so the cell is an MBSFN survivor
-    case.subframe(1, 3, 1, 1, lte=[LteCell(9, 2, mbsfn=True)], nr=nr,
-                  expect=Expect(lte={9: (1, 1)}, nr={25: 6}, mbsfn=1, note="no dropped configuration committed"))
-
     # a missing tlast swallows the next configuration
     i_part, q_part = case.grid(1, 3, 2, 1, lte, nr)
     case.packet([header_word(TYPE_SUBFRAME, 1, 3, 2, 1)] + pack_beats(i_part, q_part), tlast=False)
     case.packet([header_word(TYPE_CONFIG, 1, writes=1), write_word(CONTROL, 0)])
-    case.subframe(1, 3, 3, 1, lte=lte, nr=nr)
+
+    # the generation must be unchanged, so the cell is an MBSFN survivor
+    case.subframe(1, 3, 3, 1, lte=[LteCell(9, 2, mbsfn=True)], nr=nr,
+                  expect=Expect(lte={9: (1, 1)}, nr={25: 6}, mbsfn=1, note="no dropped configuration committed"))
     case.final_drops = 13
     return case
 
 
 def case_mbsfn(seed):
     case = Case("mbsfn", seed, "MBSFN survivors and their control-region CRS")
-    for carrier in (4, 7):
-        case.config(carrier, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(0, 47)),
-                              (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL)])
-    case.subframe(4, 20, 0, 0, lte=[LteCell(17, 2), LteCell(40, 4)])
-    case.subframe(7, 20, 0, 0)
-    case.subframe(4, 20, 1, 0, lte=[LteCell(17, 2, mbsfn=True), LteCell(40, 4, mbsfn=True)],
-                  expect=Expect(lte={17: (1, 1), 40: (1, 2)}, mbsfn=1))
-    case.subframe(7, 20, 1, 0, lte=[LteCell(17, 2, mbsfn=True)], expect=Expect(note="no survivor on carrier 7"))
-    case.subframe(4, 20, 2, 0, lte=[LteCell(17, 2)], expect=Expect(lte={17: (0, 1)}, note="cell 40 gone"))
-    case.subframe(4, 20, 3, 0, lte=[LteCell(17, 2, mbsfn=True)], expect=Expect(lte={17: (1, 1)}, mbsfn=1))
+    case.config(4, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(32, 47)),
+                    (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(4, 20, 0, 0, lte=[LteCell(35, 2), LteCell(46, 4)])
+    case.subframe(4, 20, 1, 0, lte=[LteCell(35, 2, mbsfn=True), LteCell(46, 4, mbsfn=True)],
+                  expect=Expect(lte={35: (1, 1), 46: (1, 2)}, mbsfn=1))
+    case.subframe(4, 20, 2, 0, lte=[LteCell(35, 2)], expect=Expect(lte={35: (0, 1)}, note="cell 46 gone"))
     return case
 
 
+def case_mbsfn_reset(seed):
+    case = Case("mbsfn_reset", seed, "the first subframe after a core reset that follows the mbsfn case")
+    case.config(4, [(CONTROL, control(nr=0, cfi=2)), (LTE_RANGE, span(32, 47)),
+                    (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(4, 21, 0, 0, lte=[LteCell(35, 2, mbsfn=True), LteCell(46, 4)],
+                  expect=Expect(lte={46: (0, 2)}, note="history cleared by the reset, so cell 35 is no survivor"))
+
+    # the mbsfn case comes just before this one in CASES
+    case.before = case_mbsfn(seed - 1)
+    case.checks.append(check_history_needs_reset)
+    return case
+
+
+def check_history_needs_reset(case, run):
+    """Without the reset of the history valid bits the subframe would be MBSFN."""
+    core = SearchCore(16)
+    results = []
+    generations = []
+    for stream in (case.before.beats, case.beats):
+        packets, _ = split_packets(stream)
+        ingest = Ingest()
+        for packet in packets:
+            descriptor = ingest.take(packet)
+            if descriptor is not None:
+                i_part, q_part = unpack_beats(packet.beats[1:])
+                results.append(core.search(descriptor, i_part, q_part))
+        generations.append(ingest.generation[4])
+    if generations[0] != generations[1] or not results[-1].mbsfn_declared:
+        return ["the subframe after the reset would not be MBSFN with the old history"]
+    return []
+
+
 def case_nr_many(seed):
-    case = Case("nr_many", seed, "more than 16 NR cells, and more than one SSB-index pass")
+    case = Case("nr_many", seed, "more than 16 NR cells, so the list is cut and every SSB-index pass runs")
     case.config(1, [(CONTROL, control(lte=0)), (NR_RANGE, span(0, 63)), (SSB_POS, ssb_position(30, 6)),
                     (NR_THRESHOLD, NR_LEVEL)])
 
     # plant 24 cells and set the threshold so that 20 identities pass
     identities = sorted(case.rng.choice(64, 24, replace=False).tolist())
     nr = [NrCell(n, n % 8, 600, 600) for n in identities]
-    descriptor = case.descriptor(1, 5, 0, 1)
     grid = case.grid(1, 5, 0, 1, nr=nr)
-    keep = ~static_flags(descriptor)[0]
-    ranked = sorted(sss_metrics(grid[0], grid[1], keep, descriptor, list(range(64))).tolist(), reverse=True)
-    threshold = (ranked[19] + ranked[20]) // 2 + 1
+    threshold = rank_threshold(case, grid, 1, 5, 0, 64, 20)
     case.config(1, [(NR_THRESHOLD, threshold)])
     case.subframe(1, 5, 0, 1, nr=nr, grid=grid,
                   expect=Expect(nr_total=20, note="list cut at 16, nr_total 20"))
-
-    # six cells need two SSB-index passes at 32 lanes
-    nr, grid, threshold = separable_cells(case, 1, 5, 1, 6, 64)
-    case.config(1, [(NR_THRESHOLD, threshold)])
-    case.subframe(1, 5, 1, 1, nr=nr, grid=grid)
     return case
 
 
-def separable_cells(case, carrier, frame, subframe, count, identities):
-    """Draw NR cell sets until one threshold separates them from the other identities."""
+def rank_threshold(case, grid, carrier, frame, subframe, identities, count):
+    """Return an NR threshold that exactly count of the first identities meet.
+
+    The ranking leaves out the detected-CRS mask, so with LTE on, the SSS symbol must carry no CRS.
+    """
     descriptor = case.descriptor(carrier, frame, subframe, 1)
+    if descriptor.lte_en and descriptor.ssb_symbol + 2 in CRS_SYMBOLS:
+        raise ValueError("the SSS symbol carries CRS")
     keep = ~static_flags(descriptor)[0]
-    for _ in range(50):
-        chosen = sorted(case.rng.choice(identities, count, replace=False).tolist())
-        nr = [NrCell(n, int(case.rng.integers(0, 8)), 1500, 1500) for n in chosen]
-        grid = case.grid(carrier, frame, subframe, 1, nr=nr)
-        metrics = sss_metrics(grid[0], grid[1], keep, descriptor, list(range(identities)))
-        planted = min(metrics[chosen])
-        other = max(np.delete(metrics, chosen))
-        if planted > 1.5 * other:
-            return nr, grid, int(np.sqrt(float(planted) * float(other)))
-    raise RuntimeError("no separable NR cell set found")
+    ranked = sorted(sss_metrics(grid[0], grid[1], keep, descriptor, list(range(identities))).tolist(), reverse=True)
+    if ranked[count] >= ranked[count - 1]:
+        raise ValueError(f"identities {count - 1} and {count} of the ranking have equal metrics")
+    return (ranked[count - 1] + ranked[count]) // 2 + 1
 
 
 def case_mask_loop(seed):
-    case = Case("mask_loop", seed, "CRS found in the last LTE pass masks the SSS of the NR passes")
-    case.config(2, [(CONTROL, control()), (LTE_RANGE, span(0, 63)), (NR_RANGE, span(288, 319)),
-                    (SSB_POS, ssb_position(40, 2)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
+    case = Case("mask_loop", seed, "CRS found in the last LTE pass masks the SSS and PBCH of the NR passes")
+    case.config(2, [(CONTROL, control()), (LTE_RANGE, span(48, 63)), (NR_RANGE, span(288, 319)),
+                    (SSB_POS, ssb_position(40, 6)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
                     (NR_THRESHOLD, 700_000)])
-    case.subframe(2, 9, 0, 1, lte=[LteCell(50, 2)], nr=[NrCell(300, 2, 3500, 3000)])
-    case.config(2, [(SSB_POS, ssb_position(40, 6))])
     case.subframe(2, 9, 1, 1, lte=[LteCell(53, 4)], nr=[NrCell(301, 5, 3500, 3000)])
     case.checks.append(check_exclusion_matters)
     return case
@@ -483,31 +504,42 @@ def check_exclusion_matters(case, run):
 
 def case_odd_lanes(seed):
     case = Case("odd_lanes", seed, "ranges off word boundaries for read-modify-write")
-    for carrier in (6, 2):
-        case.config(carrier, [(CONTROL, control()), (LTE_RANGE, span(33, 97)), (NR_RANGE, span(5, 70)),
-                              (SSB_POS, ssb_position(60, 7)), (LTE_THRESHOLD, LTE_LEVEL),
-                              (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)])
+    case.config(6, [(CONTROL, control()), (LTE_RANGE, span(33, 97)), (NR_RANGE, span(5, 70)),
+                    (SSB_POS, ssb_position(60, 7)), (LTE_THRESHOLD, LTE_LEVEL),
+                    (MBSFN_THRESHOLD, MBSFN_LEVEL), (NR_THRESHOLD, NR_LEVEL)])
 
-    # use two carriers so that the first cells leave no survivors beside the second
-    case.subframe(6, 11, 0, 1, lte=[LteCell(97, 1), LteCell(71, 2), LteCell(36, 1)],
+    # cells 48, 65 and 97 share a CRS word with an identity of another pass at 16 lanes,
+    # and 97 is alone in the last pass at 16 and 32 lanes
+    case.subframe(6, 11, 0, 1, lte=[LteCell(97, 1), LteCell(65, 2), LteCell(48, 4)],
                   nr=[NrCell(5, 4), NrCell(38, 1), NrCell(70, 7)])
-    case.subframe(2, 11, 5, 1, lte=[LteCell(33, 2), LteCell(64, 1), LteCell(89, 4)],
-                  nr=[NrCell(6, 0), NrCell(69, 3)])
     return case
 
 
-CASES = (case_smoke, case_workload, case_config_order, case_malformed, case_mbsfn, case_nr_many,
-         case_mask_loop, case_odd_lanes)
+LANE_COUNTS = (16, 19, 32, 33, 36)
+TIMING_LANES = range(16, 37)
+
+CASES = (case_smoke, case_workload, case_config_order, case_malformed, case_mbsfn, case_mbsfn_reset,
+         case_nr_many, case_mask_loop, case_odd_lanes)
 
 
 def folder_size(path):
     return sum(os.path.getsize(os.path.join(root, name)) for root, _, names in os.walk(path) for name in names)
 
 
+def write_timing(run, path):
+    """Write the last stimulus beat and the search cycles at every NUM_LANES of each searched subframe."""
+    cycles = [stream_cycles(run, lanes) for lanes in TIMING_LANES]
+    with open(path, "w") as handle:
+        for number, result in enumerate(run.results):
+            packet = run.packets[result.packet_index]
+            handle.write(f"{packet.first_beat + len(packet.beats) - 1:08x}\n")
+            handle.write("".join(f"{column[number]:08x}\n" for column in cycles))
+
+
 def build(maker, seed, out):
     started = time.time()
     case = maker(seed)
-    run = run_stream(case.beats, 32)
+    run = run_stream(case.beats, 16)
     problems = check_expectations(case, run)
     for check in case.checks:
         problems += check(case, run)
@@ -523,6 +555,7 @@ def build(maker, seed, out):
     os.makedirs(folder)
     write_stimulus(os.path.join(folder, "stim.hex"), case.beats)
     write_expected(run, folder)
+    write_timing(run, os.path.join(folder, "timing.hex"))
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write(f"{case.name}: {case.purpose}\n")
         for number, (expect, _, _) in enumerate(case.expects):
@@ -563,7 +596,7 @@ def main():
     # compare every case at several lane counts
     if not arguments.skip_lanes:
         for case in built:
-            count, _ = lanes_check(case.beats, name=case.name)
+            count, _ = lanes_check(case.beats, LANE_COUNTS, name=case.name)
             failed += bool(count)
 
     total = len(built) * (1 if arguments.skip_lanes else 2)
