@@ -95,7 +95,7 @@ module grid_reader
     element.i = re[15:0];
     element.q = re[31:16];
     element.sum = 17'(signed'(re[15:0])) + 17'(signed'(re[31:16]));
-    element.diff = 17'(signed'(re[15:0])) - 17'(signed'(re[31:16]));
+    element.diff = 16'((17'(signed'(re[15:0])) - 17'(signed'(re[31:16]))) >> 1);
   endfunction
 
   // Position of the first RE of symbol l
@@ -180,9 +180,10 @@ module grid_reader
   logic [1:0] x1_bits;
   logic [1:0] lte_port;
   logic [5:0] near0;
-  logic [5:0] far0;
-  logic [5:0] near1;
-  logic [5:0] far1;
+  logic [2:0] far0;
+  logic [2:0] near1;
+  logic [2:0] far1;
+  logic [2:0] third;
   place_t place0;
   place_t place1;
 
@@ -192,6 +193,9 @@ module grid_reader
   assign sss_single = kk >= 8'd56 && kk <= 8'd182;
   assign k6 = single ? ((index >= 4'd6) ? 3'(index - 4'd6) : index[2:0]) : ((index >= 4'd3) ? {index[1:0] - 2'd3, 1'b0} : {index[1:0], 1'b0});
   assign k4 = single ? index[1:0] : {index[0], 1'b0};
+
+  // Pair position k mod 6 = 0, 2, 4 as one of three
+  assign third = 3'b1 << k6[2:1];
 
   always_comb begin
     step_now = 1'b0;
@@ -213,9 +217,9 @@ module grid_reader
       step_now = index == 4'd2 || index == 4'd5;
       rotate_now = index == 4'd5;
       near0 = 6'b1 << k6;
-      near1 = 6'b10 << k6;
-      far0 = 6'b1000 << k6 | 6'b1000 >> (3'd6 - k6);
-      far1 = 6'b10000 << k6 | 6'b10000 >> (3'd6 - k6);
+      near1 = third;
+      far0 = {third[1:0], third[2]};
+      far1 = {third[0], third[2:1]};
       if (index >= 4'd3) begin
         x1_bits = x1_head[3:2];
       end
@@ -234,7 +238,7 @@ module grid_reader
       step_now = index[0];
       rotate_now = index == 4'd5;
       near0 = 6'b1 << k4;
-      near1 = 6'b10 << k4;
+      near1 = {2'b00, k4 == 2'd0} | {1'b0, k4 == 2'd2, 1'b0};
     end
   end
 
@@ -354,9 +358,9 @@ module grid_reader
     logic [1:0] x1;
     logic [1:0] port;
     logic [5:0] near0;
-    logic [5:0] far0;
-    logic [5:0] near1;
-    logic [5:0] far1;
+    logic [2:0] far0;
+    logic [2:0] near1;
+    logic [2:0] far1;
   } side_t;
 
   side_t side_now;
@@ -378,9 +382,9 @@ module grid_reader
     side_now.x1 = x1_bits;
     side_now.port = lte ? lte_port : 2'd1;
     side_now.near0 = near0 & {6{read_now}};
-    side_now.far0 = far0 & {6{read_now}};
-    side_now.near1 = near1 & {6{read_now}};
-    side_now.far1 = far1 & {6{read_now}};
+    side_now.far0 = far0 & {3{read_now}};
+    side_now.near1 = near1 & {3{read_now}};
+    side_now.far1 = far1 & {3{read_now}};
   end
 
   clock_gate u_side_gate (
@@ -439,9 +443,9 @@ module grid_reader
       root_ring.step <= arrived.step;
       root_ring.rotate <= arrived.rotate;
       root_beat.near0 <= arrived.near0 & {6{use0}};
-      root_beat.far0 <= arrived.far0 & {6{use0}};
-      root_beat.near1 <= arrived.near1 & {6{use1}};
-      root_beat.far1 <= arrived.far1 & {6{use1}};
+      root_beat.far0 <= arrived.far0 & {3{use0}};
+      root_beat.near1 <= arrived.near1 & {3{use1}};
+      root_beat.far1 <= arrived.far1 & {3{use1}};
     end
     root_first <= arrived.first;
     root_last <= arrived.last;
@@ -524,7 +528,6 @@ module grid_reader
     logic rb_end_beat;
     logic clear_q;
     logic rb_end_q;
-    logic load_beat;
     beat_t beat_q;
     ring_t [WIDTH-1:0] ring_q;
     seed_t seed_q;
@@ -540,7 +543,6 @@ module grid_reader
       if (rst) begin
         live <= 1'b0;
         rb_end_beat <= 1'b0;
-        load_beat <= 1'b0;
         clear_q <= 1'b0;
         rb_end_q <= 1'b0;
         beat_q.near0 <= '0;
@@ -555,8 +557,7 @@ module grid_reader
       end else begin
         live <= root_live;
         rb_end_beat <= root_rb_end;
-        load_beat <= root_ring.load;
-        clear_q <= load_beat;
+        clear_q <= ring_q[0].load;
         rb_end_q <= rb_end_beat;
         beat_q.near0 <= root_beat.near0;
         beat_q.far0 <= root_beat.far0;

@@ -60,10 +60,10 @@ module history_step
   logic [1:0] in_range_now;
   logic [1:0][3:0] old_now;
   logic [63:0] old_source;
-  logic [63:0] old_word;
+  logic [63:8] old_word;
 
   // Old entries come with the first word read of a history word
-  assign old_source = (arrived_q[2:0] == 3'd0) ? hist_rdata : old_word;
+  assign old_source = (arrived_q[2:0] == 3'd0) ? hist_rdata : {old_word, 8'd0};
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -209,7 +209,7 @@ module history_step
   // History words: old one captured with its first identities, new one built
   always_ff @(posedge step_clk) begin
     if (read_valid && !second && !double && arrived_q[2:0] == 3'd0) begin
-      old_word <= hist_rdata;
+      old_word <= hist_rdata[63:8];
     end
     if (compared.valid && !second) begin
       new_word[8 * compared.q[2:0] +: 8] <= {fresh[1], fresh[0]};

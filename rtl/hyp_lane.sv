@@ -134,10 +134,13 @@ module hyp_lane
   logic hit1_near;
   logic hit1_far;
 
+  logic [5:0] vsel_parity;
+
+  assign vsel_parity = by_parity(vsel);
   assign hit0_near = |(beat.near0 & vsel);
-  assign hit0_far = |(beat.far0 & vsel);
-  assign hit1_near = |(beat.near1 & vsel);
-  assign hit1_far = |(beat.far1 & vsel);
+  assign hit0_far = |(beat.far0 & vsel_parity[5:3]);
+  assign hit1_near = |(beat.near1 & vsel_parity[5:3]);
+  assign hit1_far = |(beat.far1 & vsel_parity[2:0]);
 
   clock_gate u_lane_gate (
     .clk(clk),
@@ -170,8 +173,8 @@ module hyp_lane
       neg_i <= d;
       neg_q <= d;
     end else begin
-      term_i <= (c0 ^ c1) ? picked.diff : picked.sum;
-      term_q <= (c0 ^ c1) ? picked.sum : picked.diff;
+      term_i <= (c0 ^ c1) ? {picked.diff, picked.sum[0]} : picked.sum;
+      term_q <= (c0 ^ c1) ? picked.sum : {picked.diff, picked.sum[0]};
       neg_i <= c0;
       neg_q <= !c1;
     end

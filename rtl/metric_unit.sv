@@ -171,40 +171,28 @@ module metric_unit
     root_last <= picked_last;
   end
 
-  // Squarer stage one: folded partial products to carry-save form
-  logic [MAG_W-1:0][SQ_W-1:0] rows_i;
-  logic [MAG_W-1:0][SQ_W-1:0] rows_q;
-  logic [SQ_W-1:0] save_i;
-  logic [SQ_W-1:0] carry_i;
-  logic [SQ_W-1:0] save_q;
-  logic [SQ_W-1:0] carry_q;
+  // Squarer stage one: with m = 128 h + l, the products h h, h l and l l.
+  // Bit 1 of a square is always zero, so the two squares leave it out.
+  localparam int HALF = MAG_W / 2;
 
-  always_comb begin
-    for (int i = 0; i < MAG_W; i++) begin
-      rows_i[i] = {SQ_W{root_mag_i[i]}} & ((SQ_W'(root_mag_i >> (i + 1)) << (2 * i + 2)) | (SQ_W'(1) << (2 * i)));
-      rows_q[i] = {SQ_W{root_mag_q[i]}} & ((SQ_W'(root_mag_q >> (i + 1)) << (2 * i + 2)) | (SQ_W'(1) << (2 * i)));
-    end
-  end
+  typedef struct packed {
+    logic [2*HALF-1:2] high;
+    logic high_odd;
+    logic [2*HALF-1:0] mixed;
+    logic [2*HALF-1:2] low;
+    logic low_odd;
+  } parts_t;
 
-  csa_compress #(
-    .ROWS(MAG_W),
-    .WIDTH(SQ_W)
-  ) u_square_i (
-    .rows(rows_i),
-    .sum(save_i),
-    .carry(carry_i)
-  );
+  function automatic parts_t parts(input logic [MAG_W-1:0] magnitude);
+    parts.high = (2 * HALF - 2)'((2 * HALF)'(magnitude[MAG_W-1:HALF] * magnitude[MAG_W-1:HALF]) >> 2);
+    parts.high_odd = magnitude[HALF];
+    parts.mixed = magnitude[MAG_W-1:HALF] * magnitude[HALF-1:0];
+    parts.low = (2 * HALF - 2)'((2 * HALF)'(magnitude[HALF-1:0] * magnitude[HALF-1:0]) >> 2);
+    parts.low_odd = magnitude[0];
+  endfunction
 
-  csa_compress #(
-    .ROWS(MAG_W),
-    .WIDTH(SQ_W)
-  ) u_square_q (
-    .rows(rows_q),
-    .sum(save_q),
-    .carry(carry_q)
-  );
-
-  logic [3:0][SQ_W-1:0] sq1_rows;
+  parts_t sq1_i;
+  parts_t sq1_q;
   logic [LANE_W-1:0] sq1_lane;
   logic [2:0] sq1_v;
   logic sq1_first;
@@ -216,29 +204,24 @@ module metric_unit
     end else begin
       sq1_valid <= root_valid;
     end
-    sq1_rows <= {save_i, carry_i, save_q, carry_q};
+    sq1_i <= parts(root_mag_i);
+    sq1_q <= parts(root_mag_q);
     sq1_lane <= root_lane;
     sq1_v <= root_v;
     sq1_first <= root_first;
     sq1_last <= root_last;
   end
 
-  // Squarer stage two: add the four rows
-  logic [SQ_W-1:0] total_save;
-  logic [SQ_W-1:0] total_carry;
+  // Squarer stage two: the sum of both squares from their parts
+  function automatic logic [SQ_W-1:0] square(input parts_t part);
+    square = (SQ_W'({part.high, 1'b0, part.high_odd}) << (2 * HALF)) + (SQ_W'(part.mixed) << (HALF + 1))
+      + SQ_W'({part.low, 1'b0, part.low_odd});
+  endfunction
+
   logic [SQ_W-1:0] sq2_square;
   logic [LANE_W-1:0] sq2_lane;
   logic [2:0] sq2_v;
   logic sq2_last;
-
-  csa_compress #(
-    .ROWS(4),
-    .WIDTH(SQ_W)
-  ) u_square_sum (
-    .rows(sq1_rows),
-    .sum(total_save),
-    .carry(total_carry)
-  );
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -246,7 +229,7 @@ module metric_unit
     end else begin
       sq2_valid <= sq1_valid;
     end
-    sq2_square <= total_save + total_carry;
+    sq2_square <= square(sq1_i) + square(sq1_q);
     sq2_lane <= sq1_lane;
     sq2_v <= sq1_v;
     sq2_last <= sq1_last;
@@ -280,9 +263,11 @@ module metric_unit
     wb_metric <= metric_read & {METRIC_W{~(sq1_valid & sq1_first)}};
   end
 
-  // Accumulate with saturation
+  // Accumulate with saturation. The compare takes its own copy of the sum,
+  // unsaturated, because the saturated one drives every metric word.
   logic [METRIC_W:0] total;
   logic [METRIC_W-1:0] acc_value;
+  logic [METRIC_W:0] acc_compare;
   logic [LANE_W-1:0] acc_lane;
   logic [2:0] acc_v;
   logic acc_last;
@@ -296,6 +281,7 @@ module metric_unit
       acc_valid <= sq2_valid;
     end
     acc_value <= total[METRIC_W] ? '1 : total[METRIC_W-1:0];
+    acc_compare <= total;
     acc_lane <= sq2_lane;
     acc_v <= sq2_v;
     acc_last <= sq2_last;
@@ -320,7 +306,7 @@ module metric_unit
   end
 
   // Compare and mask update in one cycle
-  assign detect = acc_valid & acc_last & compare_q & (acc_value >= threshold_q);
+  assign detect = acc_valid & acc_last & compare_q & (acc_compare >= {1'b0, threshold_q});
   assign detect_v = acc_v;
 
   // Busy is registered, so it lags by a cycle
@@ -332,8 +318,8 @@ module metric_unit
     end
   end
 
-  // A lone sum is compared in the sixth cycle after it enters holding, so the
-  // mask bit it sets is in force in the seventh
+  // A lone sum in holding in cycle 1 is accumulated into cycle 6, compared
+  // there, and the mask bit it sets is in force from cycle 7
   for (genvar j = 0; j < NUM_LANES; j++) begin : g_loop_check
     lone_sum_loop : assert property (@(posedge clk) disable iff (rst)
       $past(full[j] && !$past(full[j]) && (full == (NUM_LANES'(1) << j)) && !(|cluster_valid), 5)

@@ -24,7 +24,6 @@ module nr_report_step
   logic [4:0] current;
   logic emit;
   logic [9:0] previous_id;
-  logic [1:0] id_field;
   logic [1:0] cell_field;
   logic [15:0] sss_metric;
 
@@ -56,13 +55,12 @@ module nr_report_step
     end else if (running) begin
       best_phase <= !best_phase && current != cells;
       if (best_phase) begin
-        sss_metric <= nr_rdata[16 * id_field +: 16];
+        sss_metric <= nr_rdata[16 * previous_id[1:0] +: 16];
         cell_field <= current[1:0];
         current <= current + 5'd1;
         emit <= 1'b1;
       end else begin
         previous_id <= list_id;
-        id_field <= list_id[1:0];
         if (current == cells) begin
           running <= 1'b0;
         end

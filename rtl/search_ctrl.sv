@@ -385,6 +385,11 @@ module search_ctrl
     end
   end
 
+  // Lane 0 takes part in every pass
+  logic [NUM_LANES-1:1] lanes_after_first;
+
+  assign lane_active = {lanes_after_first, 1'b1};
+
   // Pass start and pass end
   logic units_busy;
   logic pass_ready;
@@ -493,7 +498,7 @@ module search_ctrl
           if (pass_ready) begin
             search <= SEARCH_RUN;
             have_previous <= 1'b1;
-            lane_active <= NUM_LANES'((64'd1 << count) - 64'd1);
+            lanes_after_first <= (NUM_LANES - 1)'((64'd1 << (count - 6'd1)) - 64'd1);
             prep_delay <= 5'(SEED_DELAY);
             if (more) begin
               prep_pending <= 1'b1;

@@ -35,22 +35,29 @@ package search_pkg;
     logic sss;
   } ring_t;
 
-  // One RE as the lanes take it: I, Q, I + Q and I - Q
+  // One RE as the lanes take it: I, Q, I + Q and I - Q, whose last bits agree
   typedef struct packed {
-    logic [16:0] diff;
+    logic [16:1] diff;
     logic [16:0] sum;
     logic [15:0] q;
     logic [15:0] i;
   } element_t;
+
+  // Position sets of a pair: RE1 and the far port of RE0 sit at odd k mod 6
+  // and the far port of RE1 at even k mod 6, so those sets keep three bits
+  // Odd positions in the upper half, even ones in the lower
+  function automatic logic [5:0] by_parity(input logic [5:0] positions);
+    by_parity = {positions[5], positions[3], positions[1], positions[4], positions[2], positions[0]};
+  endfunction
 
   // Lane broadcast of one read beat
   typedef struct packed {
     logic [1:0] x1;
     logic [1:0] port;
     logic [5:0] near0;
-    logic [5:0] far0;
-    logic [5:0] near1;
-    logic [5:0] far1;
+    logic [2:0] far0;
+    logic [2:0] near1;
+    logic [2:0] far1;
     element_t re0;
     element_t re1;
   } beat_t;

@@ -32,7 +32,7 @@ module seed_engine
     logic [2:0] v;
     logic [7:0] factor;
     logic [9:0] odd;
-    logic [STATE_W-1:0] state;
+    logic [13:0] windows;
   } token_t;
 
   typedef struct packed {
@@ -51,9 +51,10 @@ module seed_engine
   logic sss;
   logic [5:0] lane;
   logic [2:0] word;
-  logic [9:0] identity;
+  // Identities run past 1023 in the lanes after the last one
+  logic [10:0] identity;
   logic [2:0] lte_v;
-  logic [7:0] factor_base;
+  logic [6:0] factor_half;
   logic front_ready;
   logic last_word;
   logic dmrs_wait;
@@ -62,7 +63,7 @@ module seed_engine
   logic engine_clk;
 
   // SSS window walk, kept across passes
-  logic [9:0] walk_id;
+  logic [10:0] walk_id;
   logic [1:0] walk_n2;
   logic [6:0] walk_m1;
   logic [1:0] walk_high;
@@ -103,7 +104,7 @@ module seed_engine
       walk_high <= '0;
       walk_x1 <= 7'd1;
     end else if (walk_step) begin
-      walk_id <= walk_id + 10'd1;
+      walk_id <= walk_id + 11'd1;
       if (walk_n2 != 2'd2) begin
         walk_n2 <= walk_n2 + 2'd1;
       end else begin
@@ -151,10 +152,10 @@ module seed_engine
     front.dmrs = !lte && !sss;
     if (lte) begin
       front.v = lte_v;
-      front.factor = factor_base + 8'(lte_symbol(word));
+      front.factor = {factor_half, 1'b0} + 8'(lte_symbol(word));
       front.odd = {identity[8:0], 1'b1};
     end else if (sss) begin
-      front.state = STATE_W'({walk_x1, x0_now});
+      front.windows = {walk_x1, x0_now};
     end else begin
       front.v = {1'b0, list_id[1:0]};
       front.factor = 8'(identity[2:0]) + 8'd1;
@@ -171,14 +172,14 @@ module seed_engine
       sss <= kind == PASS_SSS;
       lane <= '0;
       word <= '0;
-      identity <= base;
+      identity <= 11'(base);
       lte_v <= 3'(base % 10'd6);
-      factor_base <= 8'(14 * subframe) + 8'd8;
+      factor_half <= 7'(7 * subframe) + 7'd4;
     end else if (front_ready) begin
       word <= last_word ? '0 : word + 3'd1;
       if (last_word) begin
         lane <= lane + 6'd1;
-        identity <= identity + 10'd1;
+        identity <= identity + 11'd1;
         lte_v <= (lte_v == 3'd5) ? 3'd0 : lte_v + 3'd1;
         if (lane == 6'(NUM_LANES - 1)) begin
           running <= 1'b0;
@@ -206,7 +207,7 @@ module seed_engine
     issued.v <= front.v;
     issued.factor <= front.factor;
     issued.odd <= front.odd;
-    issued.state <= front.state;
+    issued.windows <= front.windows;
     product_low <= 13'(issued.factor * issued.odd[4:0]);
     product_high <= 13'(issued.factor * issued.odd[9:5]);
     product.gold <= issued.gold;
@@ -216,7 +217,7 @@ module seed_engine
     product.v <= issued.v;
     product.factor <= issued.factor;
     product.odd <= issued.odd;
-    product.state <= issued.state;
+    product.windows <= issued.windows;
   end
 
   // Initial x2 state of the token
@@ -253,7 +254,7 @@ module seed_engine
     advanced.lane <= product.lane;
     advanced.active <= product.active;
     advanced.v <= product.v;
-    advanced.state <= product.gold ? jumped : product.state;
+    advanced.state <= product.gold ? jumped : STATE_W'(product.windows);
   end
 
   // Emit; DMRS steps on to symbols 3 and 2 of the SSB
