@@ -5,17 +5,25 @@
 module griffon_tb;
 
   localparam real FE_PERIOD_NS = 2.0345;
+  localparam real FE_FASTEST_NS = 0.5;
   localparam int STIMULUS_DEPTH = 1 << 18;
   localparam int GRID_DEPTH = 1 << 18;
   localparam int REPORT_DEPTH = 1 << 13;
   localparam int RESULT_DEPTH = 1 << 10;
   localparam int PARAMETER_COUNT = 10;
+  localparam int FEWEST_LANES = 16;
+  localparam int MOST_LANES = 36;
+  localparam int TIMING_LINES = MOST_LANES - FEWEST_LANES + 2;
   localparam int EXTRA_BASE = STIMULUS_DEPTH - 64;
   localparam int GRID_PACKET_BEATS = 8400;
   localparam int RESET_MIN_FE_CYCLES = 16;
+  localparam int READY_LOW_FE_EDGE = 7;
+  localparam int CORE_RESET_FE_EDGE = 7;
+  localparam int VALID_LOW_CORE_EDGE = 2;
   localparam int WATCHDOG_MOST = 200000;
   localparam int ERROR_LIMIT = 40;
   localparam int DRAIN_CYCLES = 2000;
+  localparam int MID_PASS_CYCLES = 1800;
 
   localparam logic [2:0] READY_ALWAYS = 3'd0;
   localparam logic [2:0] READY_RARE = 3'd1;
@@ -72,6 +80,7 @@ module griffon_tb;
   string case_folder;
   int    seed;
   real   core_period_ns;
+  real   fe_period_ns;
 
   // East ready sources
   logic [2:0]  grid_ready_mode;
@@ -133,12 +142,14 @@ module griffon_tb;
   logic [64:0] report_expected [0:REPORT_DEPTH-1];
   logic [31:0] drop_expected [0:RESULT_DEPTH-1];
   logic [31:0] case_parameters [0:PARAMETER_COUNT-1];
+  logic [31:0] subframe_timing [0:RESULT_DEPTH*TIMING_LINES-1];
   string       case_name;
   int          stimulus_count;
   int          packet_count;
   int          result_count;
   int          grid_count;
   int          report_count;
+  int          case_repeats;
 
   // Checker state
   logic     compare_enable;
@@ -156,11 +167,13 @@ module griffon_tb;
   longint   last_output_cycle;
   int       core_reset_core_edges;
   int       core_reset_fe_edges;
+  logic     core_reset_entered;
+  realtime  core_reset_entered_time;
   int       valid_late_edge;
   int       ready_late_edge;
   longint   watchdog_cycles;
-  longint   report_start_cycle [0:RESULT_DEPTH-1];
-  int       report_starts;
+  longint   trailer_cycle [0:RESULT_DEPTH-1];
+  longint   packet_end_cycle [int];
   int       drop_offset;
 
   logic     run_completed;
@@ -213,16 +226,26 @@ module griffon_tb;
   endtask
 
   // Clocks
+  // Runs that time nothing may take a faster clk_fe with +fe_period_ns. The input FIFO
+  // is asynchronous, so any ratio of the clocks is legal. Reset lengths stay in real
+  // clk_fe cycles, and above 0.5 ns the FE reset's 8-cycle hold still outlasts the
+  // core's synchronizer.
   initial begin
     clk_core = 1'b0;
     clk_fe = 1'b0;
     core_period_ns = 0.7407;
-    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
-      $display("clk_core period %.4f ns", core_period_ns);
+    fe_period_ns = FE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("fe_period_ns=%f", fe_period_ns));
+    $display("clk_core period %.4f ns, clk_fe period %.4f ns", core_period_ns, fe_period_ns);
+    if (fe_period_ns < FE_FASTEST_NS || fe_period_ns > FE_PERIOD_NS) begin
+      $display("ERROR clk_fe period %.4f ns is outside %.1f to %.4f ns", fe_period_ns, FE_FASTEST_NS, FE_PERIOD_NS);
+      $display("BENCH FAIL");
+      $finish;
     end
     fork
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
-      forever #(FE_PERIOD_NS / 2.0) clk_fe = ~clk_fe;
+      forever #(fe_period_ns / 2.0) clk_fe = ~clk_fe;
     join_none
   end
 
@@ -262,6 +285,8 @@ module griffon_tb;
     if (grid_count > 0) $readmemh({folder, "grid.hex"}, grid_expected);
     if (report_count > 0) $readmemh({folder, "rpt.hex"}, report_expected);
     if (result_count > 0) $readmemh({folder, "drops.hex"}, drop_expected);
+    if (result_count > 0) $readmemh({folder, "timing.hex"}, subframe_timing);
+    case_repeats = 1;
 
     // Check the files ended where the parameters say
     if (stimulus[stimulus_count-1][64] !== 1'b1
@@ -281,8 +306,16 @@ module griffon_tb;
     report_index = 0;
     report_packet = 0;
     report_packet_beat = 0;
-    report_starts = 0;
   endtask
+
+  // Expected beats of a phase, the case sent case_repeats times
+  function automatic int grid_total();
+    return grid_count * case_repeats;
+  endfunction
+
+  function automatic int report_total();
+    return report_count * case_repeats;
+  endfunction
 
   // Compare one grid beat
   task automatic check_grid_beat();
@@ -291,12 +324,12 @@ module griffon_tb;
     got = {grid_tlast, grid_tdata};
     progress_cycle = core_cycle;
     last_output_cycle = core_cycle;
-    if (grid_index >= grid_count) begin
+    if (grid_index >= grid_total()) begin
       grid_errors = grid_errors + 1;
       if (grid_errors <= 10) $display("ERROR cycle %0d grid beat %0d is beyond the %0d expected: got %h", core_cycle,
-                                      grid_index, grid_count, got);
+                                      grid_index, grid_total(), got);
     end else begin
-      want = grid_expected[grid_index];
+      want = grid_expected[grid_index % grid_count];
       if (got !== want) begin
         grid_errors = grid_errors + 1;
         if (grid_errors <= 10)
@@ -318,23 +351,20 @@ module griffon_tb;
     got = {rpt_tlast, rpt_tdata};
     progress_cycle = core_cycle;
     last_output_cycle = core_cycle;
-    if (report_index >= report_count) begin
+    if (report_index >= report_total()) begin
       report_errors = report_errors + 1;
       if (report_errors <= 10) $display("ERROR cycle %0d report beat %0d is beyond the %0d expected: got %h", core_cycle,
-                                        report_index, report_count, got);
+                                        report_index, report_total(), got);
     end else begin
-      want = report_expected[report_index];
+      want = report_expected[report_index % report_count];
 
-      // Time the first beat of each report packet
-      if (report_packet_beat == 0) begin
-        if (report_starts < RESULT_DEPTH) report_start_cycle[report_starts] = core_cycle;
-        report_starts = report_starts + 1;
-      end
+      // Time the trailer of each report packet
+      if (want[64] && report_packet < RESULT_DEPTH) trailer_cycle[report_packet] = core_cycle;
 
       // Compare the drop count of a trailer against its window
       if (want[64] && want[63:62] == 2'b11) begin
-        least = drop_expected[report_packet][15:0] + 16'(drop_offset);
-        most = drop_expected[report_packet][31:16] + 16'(drop_offset);
+        least = drop_expected[report_packet % result_count][15:0] + 16'(drop_offset);
+        most = drop_expected[report_packet % result_count][31:16] + 16'(drop_offset);
         bad = got[64:16] !== want[64:16] || got[15:0] < least || got[15:0] > most || $isunknown(got[15:0]);
       end else begin
         least = 16'd0;
@@ -380,39 +410,48 @@ module griffon_tb;
     if (outputs_armed && $isunknown(in_tready)) rule_error("in_tready is unknown");
   end
 
-  // Check the east outputs are idle during a core reset
-  // The output registers take the synchronous reset at the first clk_core edge,
-  // so tvalid must be low from the second edge on.
-  always @(posedge clk_core) begin
-    if (outputs_armed && rst_core_n === 1'b0) begin
-      core_reset_core_edges = core_reset_core_edges + 1;
-      if (core_reset_core_edges >= 2 && (grid_tvalid !== 1'b0 || rpt_tvalid !== 1'b0))
-        valid_late_edge = core_reset_core_edges;
-    end else begin
-      if (valid_late_edge > 0)
-        rule_error($sformatf("tvalid was high at clk_core edge %0d after rst_core_n fell (must be low from edge 2)",
-                             valid_late_edge));
-      core_reset_core_edges = 0;
-      valid_late_edge = 0;
-    end
-  end
-
-  // Check in_tready during resets
-  // The FE sees a core reset through three synchronizer stages and then clears its
-  // ready register, so in_tready may be high up to the fourth clk_fe edge after
-  // rst_core_n falls and must be low from the fifth edge on.
+  // Check in_tready and the east outputs during a core reset
+  // The FE takes rst_core_n through three synchronizer stages (up to four clk_fe
+  // edges) and lowers in_tready two edges later, so in_tready may be high up to the
+  // sixth edge. core_go clears the core's reset synchronizer at the seventh edge, and
+  // the output registers take the reset at the next clk_core edge, so tvalid must
+  // be low from the second clk_core edge after the seventh clk_fe edge.
   always @(posedge clk_fe) begin
     if (outputs_armed && rst_core_n === 1'b0) begin
       core_reset_fe_edges = core_reset_fe_edges + 1;
-      if (core_reset_fe_edges >= 5 && in_tready !== 1'b0) ready_late_edge = core_reset_fe_edges;
+      if (core_reset_fe_edges >= READY_LOW_FE_EDGE && in_tready !== 1'b0 && ready_late_edge == 0)
+        ready_late_edge = core_reset_fe_edges;
+      if (core_reset_fe_edges == CORE_RESET_FE_EDGE) begin
+        core_reset_entered = 1'b1;
+        core_reset_entered_time = $realtime;
+      end
     end else begin
       if (ready_late_edge > 0)
-        rule_error($sformatf("in_tready was high at clk_fe edge %0d after rst_core_n fell (must be low from edge 5)",
-                             ready_late_edge));
+        rule_error($sformatf("in_tready was high at clk_fe edge %0d after rst_core_n fell (must be low from edge %0d)",
+                             ready_late_edge, READY_LOW_FE_EDGE));
       core_reset_fe_edges = 0;
       ready_late_edge = 0;
+      core_reset_entered = 1'b0;
     end
     if (outputs_armed && rst_fe_n === 1'b0 && in_tready !== 1'b0) rule_error("in_tready high while rst_fe_n is low");
+  end
+
+  // Count clk_core edges strictly after the seventh clk_fe edge
+  always @(posedge clk_core) begin
+    if (outputs_armed && rst_core_n === 1'b0) begin
+      if (core_reset_entered && $realtime > core_reset_entered_time) begin
+        core_reset_core_edges = core_reset_core_edges + 1;
+        if (core_reset_core_edges >= VALID_LOW_CORE_EDGE && (grid_tvalid !== 1'b0 || rpt_tvalid !== 1'b0)
+            && valid_late_edge == 0)
+          valid_late_edge = core_reset_core_edges;
+      end
+    end else begin
+      if (valid_late_edge > 0)
+        rule_error($sformatf("tvalid was high at clk_core edge %0d after clk_fe edge %0d of a core reset (must be low from edge %0d)",
+                             valid_late_edge, CORE_RESET_FE_EDGE, VALID_LOW_CORE_EDGE));
+      core_reset_core_edges = 0;
+      valid_late_edge = 0;
+    end
   end
 
   // Watchdog
@@ -463,6 +502,7 @@ module griffon_tb;
         accepted_beats = accepted_beats + 1;
         phase_accepted = phase_accepted + 1;
         progress_cycle = core_cycle;
+        if (stimulus[index][64]) packet_end_cycle[index] = core_cycle;
         driver_in_packet = !stimulus[index][64];
         index = index + 1;
       end else if (driver_in_packet) begin
@@ -520,11 +560,11 @@ module griffon_tb;
 
   // Wait until every expected beat of the phase is out
   task automatic wait_outputs();
-    wait (!driver_busy && grid_index >= grid_count && report_index >= report_count);
+    wait (!driver_busy && grid_index >= grid_total() && report_index >= report_total());
     repeat (DRAIN_CYCLES) @(posedge clk_core);
-    if (grid_index != grid_count || report_index != report_count)
+    if (grid_index != grid_total() || report_index != report_total())
       rule_error($sformatf("phase ended with %0d of %0d grid and %0d of %0d report beats", grid_index,
-                           grid_count, report_index, report_count));
+                           grid_total(), report_index, report_total()));
   endtask
 
   // Send a whole case and check all of it
@@ -535,9 +575,21 @@ module griffon_tb;
     wait_outputs();
   endtask
 
+  // Send a case several times back to back
+  // The streams are compared against the case's files over and over, so the case
+  // must give the same outputs again, as one without drops or MBSFN does.
+  task automatic run_case_repeated(string name, int times);
+    load_case(name);
+    power_up(20);
+    case_repeats = times;
+    for (int i = 0; i < times; i++) send_beats(0, stimulus_count);
+    wait_outputs();
+  endtask
+
   // Start a new phase of a case
-  // An FE reset keeps the core state, so a case sent again after one shows the
+  // An FE reset keeps the drop counter, so a case sent again after one shows the
   // earlier drops in its trailers. The offset adds them to the expected window.
+  // A packet cut by the FE reset itself is not counted.
   task automatic start_phase(int offset);
     restart_expected();
     drop_offset = offset;
@@ -610,20 +662,24 @@ module griffon_tb;
     pulse_reset(1'b1, 1'b0, 24);
     report_hold_low = 1'b0;
 
-    // Reset in the last LTE pass, which has 31 idle lanes, and in mid input of the next subframe
-    load_case("odd_lanes");
+    // Reset in the middle of smoke's only LTE pass, which leaves lanes idle at every
+    // lane count, while the subframe is sent again
     start_phase(0);
     cut_at = subframe_end(0);
     fork
-      send_beats(0, stimulus_count);
+      begin
+        send_beats(0, stimulus_count);
+        send_beats(0, stimulus_count);
+      end
     join_none
     wait (phase_accepted > cut_at);
-    repeat (9000) @(posedge clk_core);
+    repeat (MID_PASS_CYCLES) @(posedge clk_core);
     #0.3;
     pulse_reset(1'b1, 1'b0, 20);
     wait (!driver_busy);
 
-    // Check a whole case after the last reset
+    // Check a whole case after the last reset, with every lane in use
+    load_case("odd_lanes");
     start_phase(0);
     send_beats(0, stimulus_count);
     wait_outputs();
@@ -634,20 +690,22 @@ module griffon_tb;
     logic [31:0] junk [7];
     int cut_at;
     int extra;
+    int header_at;
     for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0000;
     extra = put_config(0, 3'd0, 16, junk);
 
-    // Cut a configuration while the subframe is searched
+    // Cut a configuration of carrier 0 while the subframe is searched
     load_case("smoke");
+    header_at = subframe_end(0) - 8400;
     power_up(20);
-    start_phase(1);
+    start_phase(0);
     send_beats(0, stimulus_count);
     cut_config(0, 5, 0.0, 1'b0, 20);
 
     // Cut a subframe while the grid streams
     cut_at = phase_accepted + 4000;
     fork
-      send_beats(subframe_end(0) - 8400, 8401);
+      send_beats(header_at, 8401);
     join_none
     wait (phase_accepted >= cut_at);
     #0.4;
@@ -655,9 +713,9 @@ module griffon_tb;
     wait (!driver_busy);
     wait_outputs();
 
-    // Check a whole case after both cuts
-    start_phase(2 + int'(case_parameters[5]));
-    send_beats(0, stimulus_count);
+    // Send the subframe alone, which a committed junk configuration would change
+    start_phase(int'(case_parameters[5]));
+    send_beats(header_at, 8401);
     wait_outputs();
   endtask
 
@@ -665,46 +723,99 @@ module griffon_tb;
   task automatic run_reset_min();
     logic [31:0] junk [7];
     int extra;
+    int header_at;
     for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0003 + 32'(i);
-    extra = put_config(0, 3'd1, 16, junk);
+    extra = put_config(0, 3'd0, 16, junk);
 
-    // Sweep an FE reset across a beat of a configuration after a minimum power-up reset
+    // Sweep a core reset, then both, across the last beat of a configuration after a minimum power-up reset
     load_case("smoke");
+    header_at = subframe_end(0) - 8400;
     power_up(RESET_MIN_FE_CYCLES);
-    for (int k = 0; k < 8; k++) cut_config(0, 6, 0.8 * k, 1'b0, RESET_MIN_FE_CYCLES);
-    start_phase(8);
-    send_beats(0, stimulus_count);
-    wait_outputs();
-
-    // Sweep a core reset, then both, across the last beat of a configuration
     for (int k = 0; k < 3; k++) begin
       start_phase(0);
       fork
-        send_beats(0, subframe_end(0) - 8400);
+        send_beats(0, header_at);
       join_none
       wait (phase_accepted >= 5);
       #(0.3 + 2.4 * k);
       pulse_reset(1'b1, k == 2, RESET_MIN_FE_CYCLES);
       wait (!driver_busy);
-      start_phase(0);
-      send_beats(0, stimulus_count);
-      wait_outputs();
     end
+
+    // Sweep an FE reset across a beat of a junk configuration of carrier 0, then search
+    start_phase(0);
+    send_beats(0, header_at);
+    for (int k = 0; k < 8; k++) cut_config(0, 6, 0.8 * k, 1'b0, RESET_MIN_FE_CYCLES);
+    send_beats(header_at, 8401);
+    wait_outputs();
+  endtask
+
+  // MBSFN history, then a core reset that must clear it
+  task automatic run_mbsfn();
+    run_case("mbsfn");
+    pulse_reset(1'b1, 1'b0, 20);
+    load_case("mbsfn_reset");
+    start_phase(0);
+    send_beats(0, stimulus_count);
+    wait_outputs();
   endtask
 
   // Print the throughput figures
-  // A subframe takes the largest gap, in clk_core cycles, between the transfers of
-  // the first beats of consecutive report packets. Where the input is ahead of the
-  // search, a gap is one search plus its wait for the report buffer.
+  // A subframe's search time at the ports runs from the later of two transfers, its own
+  // last input beat and the previous report's trailer, to its own report's trailer. The
+  // search cannot start before either, so the window holds all of it, with its wait for
+  // an empty report buffer.
   task automatic print_figures();
     longint largest;
+    longint start;
+    longint took;
+    longint model_cycles;
+    longint model_largest;
+    int     largest_at;
+    int     model_largest_at;
+    string  model_text;
+    int     last_beat;
+    int     line;
     largest = 0;
-    for (int k = 1; k < report_starts && k < RESULT_DEPTH; k++) begin
-      if (report_start_cycle[k] - report_start_cycle[k-1] > largest)
-        largest = report_start_cycle[k] - report_start_cycle[k-1];
+    model_largest = 0;
+    largest_at = -1;
+    model_largest_at = -1;
+    for (int k = 0; k < result_count && k < report_packet; k++) begin
+      line = k * TIMING_LINES;
+      last_beat = int'(subframe_timing[line]);
+      model_cycles = longint'(subframe_timing[line + 1]);
+      if (!packet_end_cycle.exists(last_beat)) begin
+        rule_error($sformatf("no transfer of beat %0d, the last of subframe %0d", last_beat, k));
+        continue;
+      end
+      start = packet_end_cycle[last_beat];
+      if (k > 0 && trailer_cycle[k-1] > start) start = trailer_cycle[k-1];
+      took = trailer_cycle[k] - start;
+      $display("subframe %0d: search %0d clk_core cycles at the ports, model %0d at 16 lanes", k, took, model_cycles);
+      if (took > largest) begin
+        largest = took;
+        largest_at = k;
+      end
+      if (model_cycles > model_largest) begin
+        model_largest = model_cycles;
+        model_largest_at = k;
+      end
     end
-    $display("model search cycles of the case at 32 lanes: %0d", case_parameters[8]);
-    if (report_starts < 2) rule_error("too few report packets to time a subframe");
+    if (report_packet < 2 || report_packet != result_count) rule_error("not every report packet was timed");
+    if (largest_at != model_largest_at)
+      rule_error($sformatf("the longest search at the ports is subframe %0d, in the model subframe %0d", largest_at,
+                           model_largest_at));
+    if (largest_at < 0) return;
+
+    // Print the model's figures for that subframe at every lane count
+    model_cycles = longint'(subframe_timing[largest_at * TIMING_LINES + 1]);
+    $display("longest search: subframe %0d, %0d cycles at the ports, model %0d at 16 lanes, %0.2f%% apart",
+             largest_at, largest, model_cycles, 100.0 * (real'(largest) - real'(model_cycles)) / real'(model_cycles));
+    model_text = "model cycles of that subframe by NUM_LANES:";
+    for (int lanes = FEWEST_LANES; lanes <= MOST_LANES; lanes++)
+      model_text = {model_text, $sformatf(" %0d:%0d", lanes,
+                                          subframe_timing[largest_at * TIMING_LINES + 1 + lanes - FEWEST_LANES])};
+    $display("%s", model_text);
     $display("FIGURE subframe_cycles %0d", largest);
     $display("FIGURE cycles %0d", last_output_cycle - first_release_cycle);
   endtask
@@ -736,6 +847,8 @@ module griffon_tb;
     last_output_cycle = 0;
     core_reset_core_edges = 0;
     core_reset_fe_edges = 0;
+    core_reset_entered = 1'b0;
+    core_reset_entered_time = 0;
     valid_late_edge = 0;
     ready_late_edge = 0;
     watchdog_cycles = WATCHDOG_MOST;
@@ -750,6 +863,8 @@ module griffon_tb;
     stimulus_count = 0;
     grid_count = 0;
     report_count = 0;
+    result_count = 0;
+    case_repeats = 1;
     case_name = "none";
     restart_expected();
 
@@ -762,7 +877,7 @@ module griffon_tb;
     $display("test %s seed %0d", test_name, seed);
 
     case (test_name)
-      "smoke", "config_order", "malformed", "mbsfn", "nr_many", "mask_loop", "odd_lanes": begin
+      "smoke", "config_order", "malformed", "nr_many", "mask_loop", "odd_lanes": begin
         grid_ready_mode = READY_RARE;
         report_ready_mode = READY_RARE;
         gap_rate = 64;
@@ -776,10 +891,17 @@ module griffon_tb;
         print_figures();
       end
 
+      "mbsfn": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        gap_rate = 64;
+        run_mbsfn();
+      end
+
       "east_stalls": begin
         grid_ready_mode = READY_MIXED;
         report_ready_mode = READY_MIXED;
-        run_case("nr_many");
+        run_case_repeated("smoke", 2);
       end
 
       "core_reset": begin
