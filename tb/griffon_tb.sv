@@ -560,7 +560,7 @@ module griffon_tb;
 
   // Wait until every expected beat of the phase is out
   task automatic wait_outputs();
-    wait (!driver_busy && grid_index >= grid_total() && report_index >= report_total());
+    while (!(!driver_busy && grid_index >= grid_total() && report_index >= report_total())) @(posedge clk_core);
     repeat (DRAIN_CYCLES) @(posedge clk_core);
     if (grid_index != grid_total() || report_index != report_total())
       rule_error($sformatf("phase ended with %0d of %0d grid and %0d of %0d report beats", grid_index,
@@ -631,10 +631,10 @@ module griffon_tb;
     fork
       send_beats(EXTRA_BASE + first, 17);
     join_none
-    wait (phase_accepted >= start + before_beat);
+    while (!(phase_accepted >= start + before_beat)) @(posedge clk_core);
     #(0.3 + offset_ns);
     pulse_reset(core, 1'b1, fe_cycles);
-    wait (!driver_busy);
+    while (!(!driver_busy)) @(posedge clk_core);
   endtask
 
   // Core reset at several points of the traffic
@@ -647,17 +647,17 @@ module griffon_tb;
     fork
       send_beats(0, stimulus_count);
     join_none
-    wait (phase_accepted >= 4);
+    while (!(phase_accepted >= 4)) @(posedge clk_core);
     #0.7;
     pulse_reset(1'b1, 1'b0, 20);
-    wait (!driver_busy);
+    while (!(!driver_busy)) @(posedge clk_core);
 
     // Cut the grid stream and a held report, then offer a header right after the reset
     start_phase(0);
     send_beats(0, stimulus_count);
-    wait (report_index >= 1);
+    while (!(report_index >= 1)) @(posedge clk_core);
     report_hold_low = 1'b1;
-    wait (grid_index >= 3000);
+    while (!(grid_index >= 3000)) @(posedge clk_core);
     #0.2;
     pulse_reset(1'b1, 1'b0, 24);
     report_hold_low = 1'b0;
@@ -672,11 +672,11 @@ module griffon_tb;
         send_beats(0, stimulus_count);
       end
     join_none
-    wait (phase_accepted > cut_at);
+    while (!(phase_accepted > cut_at)) @(posedge clk_core);
     repeat (MID_PASS_CYCLES) @(posedge clk_core);
     #0.3;
     pulse_reset(1'b1, 1'b0, 20);
-    wait (!driver_busy);
+    while (!(!driver_busy)) @(posedge clk_core);
 
     // Check a whole case after the last reset, with every lane in use
     load_case("odd_lanes");
@@ -707,10 +707,10 @@ module griffon_tb;
     fork
       send_beats(header_at, 8401);
     join_none
-    wait (phase_accepted >= cut_at);
+    while (!(phase_accepted >= cut_at)) @(posedge clk_core);
     #0.4;
     pulse_reset(1'b0, 1'b1, 20);
-    wait (!driver_busy);
+    while (!(!driver_busy)) @(posedge clk_core);
     wait_outputs();
 
     // Send the subframe alone, which a committed junk configuration would change
@@ -736,10 +736,10 @@ module griffon_tb;
       fork
         send_beats(0, header_at);
       join_none
-      wait (phase_accepted >= 5);
+      while (!(phase_accepted >= 5)) @(posedge clk_core);
       #(0.3 + 2.4 * k);
       pulse_reset(1'b1, k == 2, RESET_MIN_FE_CYCLES);
-      wait (!driver_busy);
+      while (!(!driver_busy)) @(posedge clk_core);
     end
 
     // Sweep an FE reset across a beat of a junk configuration of carrier 0, then search
