@@ -103,7 +103,7 @@ module grid_reader
     symbol_place = {4'((1200 * l) % 9), 11'((1200 * l) / 9)};
   endfunction
 
-  localparam int GRID_LATENCY = GRID_RD_LAT;
+  localparam int GRID_LATENCY = GRID_RD_LAT + 1;
   localparam int DRAIN_LATENCY = DRAIN_LAT;
   localparam int IDLE_CYCLES = (NUM_LANES > NR_BUSY) ? NUM_LANES - NR_BUSY : 0;
   localparam logic [STATE_W-1:0] X1_LTE = x1_window(1620);
@@ -242,7 +242,16 @@ module grid_reader
     end
   end
 
-  assign place0 = walker[section];
+  always_comb begin
+    case (section)
+      3'd0: place0 = walker[0];
+      3'd1: place0 = walker[1];
+      3'd2: place0 = walker[2];
+      3'd3: place0 = walker[3];
+      3'd4: place0 = walker[4];
+      default: place0 = walker[5];
+    endcase
+  end
   assign place1 = walk(place0, 0, 1);
 
   // Symbol of this cycle for the exclusion flags
@@ -299,7 +308,7 @@ module grid_reader
 
   clock_gate u_walk_gate (
     .clk(clk),
-    .en(rst | schedule != SCHEDULE_IDLE),
+    .en(rst | schedule != SCHEDULE_IDLE | srd_valid0),
     .test_en(scan_en),
     .gclk(walk_clk)
   );
@@ -318,7 +327,11 @@ module grid_reader
         x1_third <= X1_T2;
       end
     end else if (read_now) begin
-      walker[section] <= single ? place1 : walk(place0, 0, 2);
+      for (int w = 0; w < RING; w++) begin
+        if (section == 3'(w)) begin
+          walker[w] <= single ? place1 : walk(place0, 0, 2);
+        end
+      end
       if (lte) begin
         if (rb_done) begin
           x1_head <= x1_jump(x1_head, 4);
@@ -334,13 +347,23 @@ module grid_reader
   end
 
   // Search requests
+  // Search requests leave from a register; the side information waits a
+  // cycle more than the grid's latency for it
+  always_ff @(posedge walk_clk) begin
+    if (rst) begin
+      srd_valid0 <= 1'b0;
+      srd_valid1 <= 1'b0;
+    end else begin
+      srd_valid0 <= read_now;
+      srd_valid1 <= read_now && !single;
+    end
+    srd_macro0 <= place0[14:11];
+    srd_addr0 <= place0[10:0];
+    srd_macro1 <= place1[14:11];
+    srd_addr1 <= place1[10:0];
+  end
+
   assign srd_bank = search_bank;
-  assign srd_valid0 = read_now;
-  assign srd_macro0 = place0[14:11];
-  assign srd_addr0 = place0[10:0];
-  assign srd_valid1 = read_now && !single;
-  assign srd_macro1 = place1[14:11];
-  assign srd_addr1 = place1[10:0];
 
   // Beat side information, in step with the grid read
   typedef struct packed {
@@ -365,6 +388,14 @@ module grid_reader
 
   side_t side_now;
   side_t [GRID_LATENCY:1] side;
+  logic side_live;
+
+  always_comb begin
+    side_live = 1'b0;
+    for (int i = 1; i <= GRID_LATENCY; i++) begin
+      side_live |= side[i].live;
+    end
+  end
   logic side_clk;
 
   always_comb begin
@@ -389,7 +420,7 @@ module grid_reader
 
   clock_gate u_side_gate (
     .clk(clk),
-    .en(rst | side_now.live | side[1].live | side[2].live | side[3].live | side[4].live),
+    .en(rst | side_now.live | side_live),
     .test_en(scan_en),
     .gclk(side_clk)
   );

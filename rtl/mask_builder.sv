@@ -60,7 +60,9 @@ module mask_builder (
   endfunction
 
   function automatic logic [1:0] pair_flags(input logic [5:0] positions, input logic [2:0] k6);
-    pair_flags = {positions[(k6 == 3'd5) ? 3'd0 : k6 + 3'd1], positions[k6]};
+    logic [8:0] wrapped;
+    wrapped = {positions[2:0], positions};
+    pair_flags = wrapped[{1'b0, k6} +: 2];
   endfunction
 
   // Detections and the history step set flags of the searched bank
