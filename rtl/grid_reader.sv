@@ -329,7 +329,7 @@ module grid_reader
     end else if (read_now) begin
       for (int w = 0; w < RING; w++) begin
         if (section == 3'(w)) begin
-          walker[w] <= single ? place1 : walk(place0, 0, 2);
+          walker[w] <= walk(walker[w], 0, single ? 4'd1 : 4'd2);
         end
       end
       if (lte) begin
