@@ -42,6 +42,18 @@ module seed_engine
     logic [5:0] lane;
     logic active;
     logic [2:0] v;
+    logic [3:0] index;
+    logic [9:0] odd;
+    logic [13:0] windows;
+  } product_t;
+
+  typedef struct packed {
+    logic valid;
+    logic gold;
+    logic dmrs;
+    logic [5:0] lane;
+    logic active;
+    logic [2:0] v;
     logic [STATE_W-1:0] state;
   } ready_t;
 
@@ -135,7 +147,7 @@ module seed_engine
 
   logic dmrs_busy;
   logic [3:0] dmrs_phase;
-  token_t product;
+  product_t product;
   ready_t advanced;
 
   assign dmrs_wait = !lte && !sss && (dmrs_busy || issued.valid || product.valid || advanced.valid);
@@ -215,7 +227,7 @@ module seed_engine
     product.lane <= issued.lane;
     product.active <= issued.active;
     product.v <= issued.v;
-    product.factor <= issued.factor;
+    product.index <= issued.factor[3:0];
     product.odd <= issued.odd;
     product.windows <= issued.windows;
   end
@@ -228,7 +240,7 @@ module seed_engine
 
   always_comb begin
     if (product.dmrs) begin
-      init = STATE_W'({factor_product[10:0], 1'b0, product.factor[3:0], 4'd0, product.v[1:0]});
+      init = STATE_W'({factor_product[10:0], 1'b0, product.index, 4'd0, product.v[1:0]});
     end else begin
       init = STATE_W'({factor_product, product.odd});
     end
