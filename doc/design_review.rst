@@ -39,7 +39,8 @@ and the interface. A bench run is a run of the top-level testbench.
      - high
      - NR slots shrink to max(24, NUM_LANES) cycles. The worst case at 16
        lanes is now 159,980 cycles, report work included.
-     - bench run workload, the model's cycle count at 16 and 36 lanes
+     - the model's cycle count at 16 lanes for the worst case, bench run
+       workload for the measured figure at 19 lanes
    * - 4
      - Every SSS subcarrier is a pilot, so a read pair in the SSS symbol gives
        a lane two pilots in one cycle, and a lane with one adder loses one.
@@ -61,18 +62,23 @@ and the interface. A bench run is a run of the top-level testbench.
      - bench run odd_lanes
    * - 7
      - The 1,008 SSS metrics take 252 of the NR macro's 256 words, so one pass
-       of 32 SSB-index metrics does not fit.
+       of 32 SSB-index metrics does not fit. At 19 lanes the 128 hypotheses
+       of 16 cells take seven passes, and every list of three cells or more
+       takes more than one.
      - medium
      - Only the best SSB index and metric of each NR cell is kept, for at most
        16 cells in four words.
-     - bench run nr_many
+     - bench run nr_many, with 20 NR cells above threshold, so the list is cut
+       at 16 and all seven SSB-index passes run at 19 lanes
    * - 8
      - The history macro keeps old entries through a reset, and a write-back
        from a subframe accepted before a configuration packet lands after it.
      - medium
      - Per-carrier valid bits cleared by ``rst_core_n`` and a configuration
        generation in each descriptor. Row 15 refines the fix.
-     - bench runs core_reset, config_order and mbsfn
+     - bench run config_order for the configuration, bench run mbsfn for the
+       reset (the mbsfn case, a core reset, then the mbsfn_reset case, whose
+       subframe would be MBSFN if the old history survived)
    * - 9
      - With beats 101 to 106 in flight when ``grid_tready`` falls, freezing
        the read pipeline from the east pin in one cycle cannot meet 0.3 ns.

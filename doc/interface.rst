@@ -141,7 +141,7 @@ Ports
      - north
      - scan chain outputs, zero in the RTL, stitched in layout
 
-The block has one parameter, ``NUM_LANES`` (16 to 36, default 32). It changes
+The block has one parameter, ``NUM_LANES`` (16 to 36, default 19). It changes
 throughput only. No result at the ports depends on it.
 
 
@@ -707,9 +707,9 @@ beat. Nothing is lost. Configuration packets need no bank but never overtake a
 waiting header.
 
 The block takes a subframe in 8,401 clk_fe cycles (17.09 us) when ``in_tvalid``
-stays high. In the worst case, with an SSB in every subframe and 32 lanes, a
-search takes up to 86,240 clk_core cycles (63.9 us), so a sustained stream of
-subframes faster than one every 63.9 us is held back by ``in_tready``. Eight
+stays high. In the worst case, with an SSB in every subframe and 19 lanes, a
+search takes up to 135,680 clk_core cycles (100.5 us), so a sustained stream
+of subframes faster than one every 100.5 us is held back by ``in_tready``. Eight
 subframes a millisecond, evenly spaced at 125 us, never wait for a bank while
 both east streams keep up.
 

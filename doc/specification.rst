@@ -119,8 +119,8 @@ path.
        the output register
      - 4
    * - Read broadcast
-     - broadcast root, cluster repeater (one for every 8 lanes), lane input
-       register
+     - broadcast root, cluster repeater (one for every 8 lanes, so 19 lanes
+       form three clusters of 8, 8 and 3), lane input register
      - 3
    * - Lane
      - correlate and accumulate one pilot a cycle, holding register at the RB
@@ -200,34 +200,41 @@ cycles for all of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 36 16 16 16 16
 
    * - Work for one subframe (NUM_LANES = L)
      - L = 16
+     - L = 19
      - L = 32
      - L = 36
    * - LTE, ceil(504/L) passes of 3,700
      - 32 x 3,700 = 118,400
+     - 27 x 3,700 = 99,900
      - 16 x 3,700 = 59,200
      - 14 x 3,700 = 51,800
    * - NR cell, ceil(1008/L) passes of 20 x max(24, L) + 100
      - 63 x 580 = 36,540
+     - 54 x 580 = 31,320
      - 32 x 740 = 23,680
      - 28 x 820 = 22,960
    * - SSB-index, ceil(128/L) passes of the same length
      - 8 x 580 = 4,640
+     - 7 x 580 = 4,060
      - 4 x 740 = 2,960
      - 4 x 820 = 3,280
    * - Report work
      - 400
      - 400
      - 400
+     - 400
    * - Total, worst case
      - 159,980
+     - 135,680
      - 86,240
      - 78,440
    * - Margin to 168,750
      - 8,770 (5.2%)
+     - 33,070 (19.6%)
      - 82,510 (48.9%)
      - 90,310 (53.5%)
 
@@ -238,10 +245,40 @@ be searched again after a drain and a fill (31,482 cycles), which is less than
 the shortest worst-case search above, so the search sets the rate at every
 legal NUM_LANES.
 
-The design uses NUM_LANES = 32 for now. The value is chosen from the first
-synthesis as the lane count, within 16 to 36, whose cell count comes nearest
-80,000 cells, and it will be confirmed here. Every legal value meets the
-budget. The testbench's workload run measures the cycles per subframe.
+The design uses NUM_LANES = 19, the lane count whose synthesized netlist
+comes nearest 80,000 cells. The value was set from four trial synthesis runs
+of 2026-12-22 on the RTL at commit 82bd193 with work in progress in the
+search core. The counts are of the synthesized netlist before scan insertion,
+clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - NUM_LANES
+     - Cells
+   * - synth-lanes16
+     - 16
+     - 73,301
+   * - synth-lanes17
+     - 17
+     - 76,217
+   * - synth-lanes18
+     - 18
+     - 79,050
+   * - synth-lanes19
+     - 19
+     - 80,482
+
+A 32-lane synthesis of an earlier RTL gave 112,752 cells. Every legal value
+meets the budget.
+
+The testbench's workload run measures the search time of each subframe at the
+ports. In the bench run workload of the sign-off run on 2026-12-22, at 19
+lanes, it printed ``FIGURE subframe_cycles`` 130,209 for the full-range
+subframe. The cycle model gives 135,583 cycles for that subframe at 19 lanes,
+so the measured figure is 4.0% below the model's.
 
 
 Sequences and arithmetic
@@ -664,15 +701,16 @@ With contention, every lane presents its sum at the same RB end and a unit
 takes one a cycle, so the last sum waits ``NUM_LANES - 1`` cycles. The slot is
 at least NUM_LANES cycles long, so the tree is empty before the next RB's sums
 arrive. After the last RB of a pass the last compare is done
-``7 + NUM_LANES - 1`` cycles after the RB ends, 38 cycles at 32 lanes and 42
+``7 + NUM_LANES - 1`` cycles after the RB ends, 25 cycles at 19 lanes and 42
 at 36.
 
-The write-back then reads and writes each word once. An LTE pass touches
-``ceil(NUM_LANES/2) + 1`` words of each CRS macro when it starts on an odd
-identity, 17 words at 32 lanes and 19 at 36. At two cycles a word on the
-single-port macro that is 34 and 38 cycles, so the gap needs about 72 cycles at
-32 lanes and 80 at 36, within the 100 allowed. NR passes touch at most
-``ceil(NUM_LANES/4) + 1`` words and need less.
+The write-back then reads and writes each word once. An LTE pass touches at
+most ``floor(NUM_LANES/2) + 1`` words of each CRS macro, 10 words at 19 lanes
+and 19 at 36. An even NUM_LANES reaches the bound when the pass starts on an
+odd identity. At two cycles a word on the single-port macro that is 20 and 38
+cycles, so the gap needs about 45 cycles at 19 lanes and 80 at 36, within the
+100 allowed. NR passes touch at most ``ceil(NUM_LANES/4) + 1`` words and need
+less.
 
 
 Output latency
@@ -960,7 +998,8 @@ estimate.
    * - Lane accumulate
      - One complex add a cycle into 22 bits.
    * - Collection tree
-     - Cluster and root stages, each a registered 8-to-1 or 4-to-1 select.
+     - Cluster and root stages, each a registered select of at most eight
+       inputs (8 to 1 at a cluster and 3 to 1 at the root for 19 lanes).
    * - Squarer and accumulate
      - Two squarer stages, then one 32-bit saturating accumulate.
    * - Compare and mask update
@@ -1031,17 +1070,18 @@ registers and room for hold buffers.
        ``ingest_writer`` at the west end behind the west pins
    * - East strip
      - 60 x 406 um, 24,360 um², 20,150 um² without the macros
-     - the other lane clusters at the east end of the spine, the four metric
+     - the third lane cluster at the east end of the spine, the four metric
        units beside their six macros (pins facing west), ``output_unit``
        against the east pins
 
 The band height is 406 - 2 x 166.6 = 73 um and the strip width is 313 - 253 =
-60 um. At the planned 0.17 um² a cell (13,600 um² for 80,000 cells) and the
-planned 1,700 cells a lane at 32 lanes, the band holds about 38,200 cells
-(6,500 um², 35%) and the strip about 41,800 cells (7,100 um², 35%). With all
-lanes in the band it would have started at 60% before scan growth. No region
-may start above 70% placement density, and the floorplan check measures each
-region.
+60 um. The regions are sized from the measured areas of the units, not from
+planned figures. In the trial synthesis run synth-lanes19 the 19 lanes
+(``hyp_lane``) came to 36,634 cells, about 1,930 a lane, where 1,700 a lane
+was planned. At the planned 1,700 cells a lane and 32 lanes, a band holding
+every lane would have started at 60% before scan growth, so one cluster stands
+in the east strip. No region may start above 70% placement density, and the
+floorplan check measures each region.
 
 Pins
 ----
