@@ -190,7 +190,11 @@ module metric_store
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       crs_merged[p] = merge.first ? crs_rdata[p] : working[p];
-      crs_merged[p][32 * merge.id[0] +: 32] = wb_metric[p];
+      if (merge.id[0]) begin
+        crs_merged[p][63:32] = wb_metric[p];
+      end else begin
+        crs_merged[p][31:0] = wb_metric[p];
+      end
     end
   end
 
