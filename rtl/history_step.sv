@@ -211,8 +211,10 @@ module history_step
     if (read_valid && !second && !double && arrived_q[2:0] == 3'd0) begin
       old_word <= hist_rdata[63:8];
     end
-    if (compared.valid && !second) begin
-      new_word[8 * compared.q[2:0] +: 8] <= {fresh[1], fresh[0]};
+    for (int b = 0; b < 8; b++) begin
+      if (compared.valid && !second && compared.q[2:0] == 3'(b)) begin
+        new_word[8 * b +: 8] <= {fresh[1], fresh[0]};
+      end
     end
   end
 
