@@ -1,0 +1,144 @@
+# Griffon-CSD physical flow
+
+include flow/settings
+
+FLOW = build/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+GRADE_LIB = build/grade/lib
+SIGNOFF_SDC_DIR = /opt/signoff
+
+# Sources
+# Packages first, then the modules; NUM_LANES empty keeps the RTL default.
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NUM_LANES ?=
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+
+# Libraries
+# The first flavour gives the flops and the clock buffers.
+vt_name = $(1)VT
+SLOW_LIBS = $(foreach flavour,$(flavours),\
+  $(GRADE_LIB)/asap7sc7p5t_SEQ_$(call vt_name,$(flavour))_SS_nldm_220123.lib \
+  $(GRADE_LIB)/asap7sc7p5t_INVBUF_$(call vt_name,$(flavour))_SS_nldm_220122.lib.gz \
+  $(GRADE_LIB)/asap7sc7p5t_SIMPLE_$(call vt_name,$(flavour))_SS_nldm_211120.lib.gz \
+  $(GRADE_LIB)/asap7sc7p5t_AO_$(call vt_name,$(flavour))_SS_nldm_211120.lib.gz \
+  $(GRADE_LIB)/asap7sc7p5t_OA_$(call vt_name,$(flavour))_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(GRADE_LIB)/$(grid_macro).lib $(GRADE_LIB)/$(metric_macro).lib
+LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,$(flavours),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM)/lef/$(grid_macro).lef $(PLATFORM)/lef/$(metric_macro).lef
+
+LAST_NETLIST = $(FLOW)/place/$(design).v
+
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth floorplan pdn scan place picture check_floorplan grade clean FORCE
+
+flow: synth floorplan pdn scan place picture
+
+# Content stamps
+# A stamp holds the hash of its inputs and words, and is rewritten only when that changes,
+# so a stage is redone for new content and never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@D): inputs changed"; fi
+endef
+
+stage_words = design=$(design) flavours=$(flavours) dont_use=$(dont_use) \
+  $(foreach name,$(sort $(filter $(1)_%,$(.VARIABLES))),$(name)=$($(name)))
+
+# Time a stage into its folder
+timed = /usr/bin/time -f '%e' -o $(@D)/seconds.txt
+
+# Export the layout settings
+layout_env = FLOW_SETTINGS=flow/settings FLOW_PLATFORM=$(PLATFORM) FLOW_LEFS='$(LEFS)' \
+  FLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FLOW_SDC=constraints/func.sdc FLOW_UNITS=$(FLOW)/synth/units.tsv \
+  FLOW_REGIONS=$(FLOW)/floorplan/figures.txt FLOW_OUT=$(@D)
+
+# Grade
+$(SLOW_LIBS) $(MACRO_LIBS) &:
+	python3 flow/grade.py
+
+grade:
+	python3 flow/grade.py
+
+# Synthesis
+synth: $(FLOW)/synth/$(design).v
+
+$(FLOW)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SOURCES) $(SYNTH_SCRIPT) tools/flow.mk $(CONSTRAINTS) $(SLOW_LIBS) $(MACRO_LIBS),\
+	  $(call stage_words,synth) NUM_LANES=$(NUM_LANES))
+
+$(FLOW)/synth/$(design).v: $(FLOW)/synth/inputs.sha
+	@echo "synth: $(words $(RTL_FILES)) sources, NUM_LANES=$(or $(NUM_LANES),default)"
+	$(synthesize)
+	@cat $(@D)/unit_cells.txt
+	@echo "synth: $$(cat $(@D)/seconds.txt) s"
+
+# Floorplan
+floorplan: $(FLOW)/floorplan/floorplan.odb
+
+$(FLOW)/floorplan/inputs.sha: $(FLOW)/synth/$(design).v FORCE
+	$(call stamp,$< $(FLOW)/synth/units.tsv flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS) $(LEFS),\
+	  $(call stage_words,floorplan))
+
+$(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/synth/$(design).v $(timed) \
+	  $(call run_layout,flow/floorplan.tcl,$(@D)/floorplan.log,$(place_threads)) > /dev/null
+	@grep -E '^(floorplan|Error|\[ERROR)' $(@D)/floorplan.log || true
+	@echo "floorplan: $$(cat $(@D)/seconds.txt) s"
+
+# Power grid
+pdn: $(FLOW)/pdn/pdn.odb
+
+$(FLOW)/pdn/inputs.sha: $(FLOW)/floorplan/floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl flow/common.tcl,$(call stage_words,pdn))
+
+$(FLOW)/pdn/pdn.odb: $(FLOW)/pdn/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/floorplan/floorplan.odb $(timed) \
+	  $(call run_layout,flow/pdn.tcl,$(@D)/pdn.log,$(place_threads)) > /dev/null
+	@grep -E '^(pdn|Error|\[ERROR)' $(@D)/pdn.log || true
+	@echo "pdn: $$(cat $(@D)/seconds.txt) s"
+
+# Scan flops
+scan: $(FLOW)/scan/scan.odb
+
+$(FLOW)/scan/inputs.sha: $(FLOW)/pdn/pdn.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl flow/common.tcl,$(call stage_words,scan))
+
+$(FLOW)/scan/scan.odb: $(FLOW)/scan/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/pdn/pdn.odb $(timed) \
+	  $(call run_layout,flow/scan_swap.tcl,$(@D)/scan.log,$(place_threads)) > /dev/null
+	@grep -E '^(scan|Error|\[ERROR)' $(@D)/scan.log || true
+	@echo "scan: $$(cat $(@D)/seconds.txt) s"
+
+# Placement
+place: $(FLOW)/place/place.odb
+
+$(FLOW)/place/inputs.sha: $(FLOW)/scan/scan.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/common.tcl $(CONSTRAINTS),$(call stage_words,place) $(call stage_words,scan))
+
+$(FLOW)/place/place.odb: $(FLOW)/place/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/scan/scan.odb $(timed) \
+	  $(call run_layout,flow/place.tcl,$(@D)/place.log,$(place_threads)) > /dev/null
+	@grep -E '^(place|Error|\[ERROR)' $(@D)/place.log || true
+	@echo "place: $$(cat $(@D)/seconds.txt) s"
+
+$(FLOW)/place/place.def $(LAST_NETLIST): $(FLOW)/place/place.odb
+
+# Picture of the placement
+picture: $(FLOW)/place.png
+
+$(FLOW)/place.png: $(FLOW)/place/place.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# Floorplan and scan targets
+check_floorplan: $(FLOW)/place/place.def
+	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOW) --lef $(LEFS)
+
+clean:
+	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/pdn $(FLOW)/scan $(FLOW)/place $(FLOW)/place.png \
+	  $(FLOW)/picture.log $(FLOW)/equivalence

@@ -1,0 +1,190 @@
+# Common steps of the layout stages
+
+# Read the settings
+proc read_settings {path} {
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*([a-z_]+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+            set ::settings($name) $value
+        }
+    }
+    close $handle
+}
+
+proc setting {name} {
+    return $::settings($name)
+}
+
+read_settings $::env(FLOW_SETTINGS)
+set out $::env(FLOW_OUT)
+file mkdir $out
+
+# Report a figure to the log and the stage's figure file
+proc figure {name value} {
+    puts "[file tail $::out]: $name $value"
+    set handle [open $::out/figures.txt a]
+    puts $handle "$name $value"
+    close $handle
+}
+file delete $out/figures.txt
+
+# Read the views
+proc read_views {} {
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    foreach library $::env(FLOW_LIBS) {
+        read_liberty $library
+    }
+}
+
+# Read the previous stage
+proc read_stage {} {
+    read_views
+    read_db $::env(FLOW_IN)
+    read_sdc $::env(FLOW_SDC)
+    set_wire_values
+}
+
+# Set wire values
+# The platform gives M8 and M9 no resistance, which stops drop analysis, so they take
+# the values of the extraction rules.
+proc set_wire_values {} {
+    source $::env(FLOW_PLATFORM)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Write the stage
+proc save_stage {name {def 0}} {
+    write_db $::out/$name.odb
+    if {$def} {
+        write_def $::out/$name.def
+    }
+}
+
+# Plain instance names
+# The database escapes the brackets of flattened names (g_lane\[3\].u_lane).
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Find units by module
+# The unit map of synthesis gives each kept instance with its module. Only the outermost
+# instances of the modules are returned, so a unit inside another counts once.
+proc unit_paths {modules} {
+    set handle [open $::env(FLOW_UNITS)]
+    gets $handle
+    set paths {}
+    while {[gets $handle line] >= 0} {
+        lassign [split $line \t] path module
+        if {$module in $modules} {
+            lappend paths $path
+        }
+    }
+    close $handle
+    set outer {}
+    foreach path $paths {
+        set inner 0
+        foreach other $paths {
+            if {$other ne $path && [string first "$other." $path] == 0} {
+                set inner 1
+            }
+        }
+        if {!$inner} {
+            lappend outer $path
+        }
+    }
+    return [lsort -dictionary $outer]
+}
+
+# Map each instance to the first of the given paths that holds it
+proc insts_under {paths} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [plain_name $inst]
+        foreach path $paths {
+            if {[string first "$path." $name] == 0} {
+                dict lappend found $path $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Scan twin of a flop
+# ASAP7's SDFH and SDFL store the complement like DFFHQN and DFFLQN, so the swap keeps the
+# function; flops with Q (DFFHQx4) are barred in synthesis.
+proc scan_twin {master} {
+    if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive flavour]} {
+        return "SDF${edge}x${drive}_ASAP7_75t_$flavour"
+    }
+    return ""
+}
+
+# Flops that stay out of the chains
+proc scan_excluded {} {
+    set excluded [dict create]
+    dict for {path insts} [insts_under [unit_paths [setting scan_exclude_modules]]] {
+        foreach inst $insts {
+            dict set excluded $inst $path
+        }
+    }
+    return $excluded
+}
+
+# List the flops for the swap
+# Returns pairs of instance and twin master; a flop that is neither excluded nor swappable
+# stops the stage.
+proc scan_candidates {} {
+    set excluded [scan_excluded]
+    set pairs {}
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match DFF* $name] || [dict exists $excluded $inst]} {
+            continue
+        }
+
+        # Keep asynchronous flops out, as the kit has no scan twin for them
+        if {[string match DFFASR* $name]} {
+            continue
+        }
+
+        set twin [scan_twin $name]
+        if {$twin eq ""} {
+            lappend missing "[plain_name $inst] ($name)"
+        } else {
+            lappend pairs $inst $twin
+        }
+    }
+    if {[llength $missing]} {
+        puts "Error: flops without a scan twin: [lrange $missing 0 9]"
+        exit 1
+    }
+    return $pairs
+}
+
+# Sum the area of instances
+proc area_of {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+    return $area
+}
+
+proc master_area {master} {
+    return [expr {double([$master getWidth]) * [$master getHeight] / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
+}
+
+# Area that each swapped flop gains
+proc scan_growth {} {
+    set growth [dict create]
+    foreach {inst twin} [scan_candidates] {
+        set master [[ord::get_db] findMaster $twin]
+        dict set growth $inst [expr {[master_area $master] - [master_area [$inst getMaster]]}]
+    }
+    return $growth
+}

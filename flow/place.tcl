@@ -1,0 +1,314 @@
+# Placement of griffon_csd
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use [setting dont_use]
+
+# Place globally
+global_placement -timing_driven -density [setting place_density] -random_seed [setting place_seed]
+
+# Find the clock of a pin
+# The clock net is followed back through clock gates, buffers and inverters to its port.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[info exists ::clock_of($net)]} {
+            return $::clock_of($net)
+        }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            set ::clock_of($net) [[lindex $bterms 0] getName]
+            return $::clock_of($net)
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Sort the scan flops by clock
+set core_flops {}
+set fe_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y]
+    switch -- $clock {
+        clk_core {lappend core_flops $entry}
+        clk_fe {lappend fe_flops $entry}
+        default {
+            puts "Error: scan flop [plain_name $inst] has no clock port ($clock)"
+            exit 1
+        }
+    }
+}
+
+# Order a chain in a U
+# The chain runs down the west half of its column and back up the east half, so both ends
+# lie near the north edge where its pins are.
+proc u_order {flops} {
+    set flops [lsort -integer -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set west [lsort -integer -decreasing -index 2 [lrange $flops 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 2 [lrange $flops $half end]]
+    return [concat $west $east]
+}
+
+# Split the clk_core flops into columns
+# Columns of equal flop count, west to east, balance the chains to within one flop.
+set chains [setting scan_chains_core]
+set core_flops [lsort -integer -index 1 $core_flops]
+set total [llength $core_flops]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chains}]
+    set order($chain) [u_order [lrange $core_flops $start [expr {$end - 1}]]]
+    set start $end
+}
+set order([setting scan_chain_fe]) [u_order $fe_flops]
+
+# Find synchronizer first stages
+# A first stage is a flop of a synchronizer whose D comes from outside that synchronizer.
+set first_stages [dict create]
+dict for {path insts} [insts_under [unit_paths sync_cell]] {
+    foreach inst $insts {
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+            continue
+        }
+        set net [$data getNet]
+        set inside 0
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal] && [string first "$path." [plain_name [$candidate getInst]]] == 0} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            dict set first_stages $inst 1
+        }
+    }
+}
+
+# Net of a port, made if the port has none
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Net of a flop output, made if it has none
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_QN"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove logic that only drove a port
+# The RTL ties scan_out low; once the port leaves that net, its tie cell and port buffer
+# drive nothing and go.
+proc remove_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq ""} {
+            return
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Stitch the chains
+foreach chain [lsort -integer [array names order]] {
+    set flops [lmap entry $order($chain) {lindex $entry 0}]
+    if {[llength $flops] > 1 && [dict exists $first_stages [lindex $flops end]]} {
+        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    }
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst]
+    }
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+    if {$old ne "NULL"} {
+        remove_unread $old
+    }
+    figure chain_$chain [llength $flops]
+}
+
+# Read the constraints again
+# The functional constraints cut the scan ports only where they reach flops, which they do
+# once the chains are stitched.
+read_sdc $::env(FLOW_SDC)
+
+# Legalize
+detailed_placement
+
+# Repair slew, load and fanout
+# scan_en is held low by case analysis in the functional constraints, so -case_ports is
+# needed to give it a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+
+# Join the new cells to the supplies
+global_connect
+estimate_parasitics -placement
+
+# Report timing
+# Clocks are ideal until the tree is built; derates, uncertainty and the scan flops are in.
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+check_setup -verbose > $out/check_setup.txt
+foreach clock {clk_core clk_fe} {
+    set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    set failing [find_timing_paths -path_group $clock -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set negative 0.0
+    foreach path $failing {
+        set negative [expr {$negative + [get_property $path slack]}]
+    }
+    figure ${clock}_wns_ps $slack
+    figure ${clock}_tns_ps [format %.1f $negative]
+    figure ${clock}_failing_endpoints [llength $failing]
+}
+
+# Report the cell mix
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict incr counts macro
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        dict incr counts tap
+    } else {
+        dict incr counts cell
+        regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour
+        dict incr counts $flavour
+    }
+}
+figure cells [dict get $counts cell]
+foreach flavour [setting flavours] {
+    set count [expr {[dict exists $counts $flavour] ? [dict get $counts $flavour] : 0}]
+    figure share_$flavour [format %.4f [expr {double($count) / [dict get $counts cell]}]]
+}
+
+# Report utilization
+# Cells, taps and macros over the core, as sign-off counts it.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+figure utilization [format %.4f [expr {[area_of [$block getInsts]] / $core_area}]]
+
+# Report the density of each region
+# All cells whose centre lies in a region count, over the row area inside it.
+proc row_area {box} {
+    lassign $box x0 y0 x1 y1
+    set area 0.0
+    foreach row [$::block getRows] {
+        set bbox [$row getBBox]
+        set width [expr {min($x1, [$bbox xMax]) - max($x0, [$bbox xMin])}]
+        set height [expr {min($y1, [$bbox yMax]) - max($y0, [$bbox yMin])}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area + double($width) * $height}]
+        }
+    }
+    return [expr {$area / $::dbu / $::dbu}]
+}
+set handle [open $::env(FLOW_REGIONS)]
+while {[gets $handle line] >= 0} {
+    if {![regexp {^region_(\S+) (.*)$} $line -> name box]} {
+        continue
+    }
+    set bounds [lmap value $box {expr {round($value * $dbu)}}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        if {$x >= [lindex $bounds 0] && $x < [lindex $bounds 2] && $y >= [lindex $bounds 1] && $y < [lindex $bounds 3]} {
+            set area [expr {$area + [master_area $master]}]
+        }
+    }
+    figure density_$name [format %.4f [expr {$area / [row_area $bounds]}]]
+}
+close $handle
+
+# Check placement and supplies
+set placement_ok [expr {[catch {check_placement -verbose -report_file_name $out/check_placement.txt} message] == 0}]
+figure placement_legal $placement_ok
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+figure open_supply_pins $open_supplies
+foreach net {VDD VSS} {
+    set connected [expr {![catch {check_power_grid -net $net -error_file $out/$net.errors} result] && $result}]
+    figure grid_$net [expr {$connected ? "connected" : "broken"}]
+}
+
+save_stage place 1
+write_verilog $out/[setting design].v
