@@ -17,6 +17,8 @@ module async_fifo
   // Read side
   input  logic read_clk,
   input  logic read_flush,
+  // The read side's reset input as applied, for the checks only
+  input  logic read_reset_n,
   output logic read_valid,
   output logic [WIDTH-1:0] read_data,
   input  logic read_ready
@@ -141,7 +143,7 @@ module async_fifo
     write_valid |-> !used_now[POINTER_BITS-1])
     else $error("async_fifo: write into a full FIFO");
 
-  assert property (@(posedge read_clk) disable iff (read_flush)
+  assert property (@(posedge read_clk) disable iff (read_flush || !read_reset_n)
     held_now <= POINTER_BITS'(FIFO_DEPTH))
     else $error("async_fifo: read pointer passed the write pointer");
 

@@ -137,6 +137,7 @@ module fe_ingress (
     .write_room(write_room),
     .read_clk(clk_core),
     .read_flush(rst_core | fe_busy_core),
+    .read_reset_n(rst_core_n),
     .read_valid(fifo_valid),
     .read_data(fifo_data),
     .read_ready(fifo_ready)

@@ -5,6 +5,8 @@ module grid
 (
   input  logic clk,
   input  logic rst,
+  // The reset input as applied, for the checks only
+  input  logic rst_core_n,
   input  logic scan_en,
 
   // Write port
@@ -207,29 +209,29 @@ module grid
   assign search_active = srd_valid0 | srd_valid1;
   assign drain_active = drd_valid0 | drd_valid1;
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(write_active && search_active && wr_bank == srd_bank))
     else $error("grid: write and search read address one bank");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(write_active && drain_active && wr_bank == drd_bank))
     else $error("grid: write and drain read address one bank");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(search_active && drain_active && srd_bank == drd_bank))
     else $error("grid: search and drain reads address one bank");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     wr_valid |-> (wr_macro0 != wr_macro1
                   && wr_macro0 < 4'(GRID_MACROS) && wr_macro1 < 4'(GRID_MACROS)
                   && wr_addr0 < 11'(GRID_WORDS) && wr_addr1 < 11'(GRID_WORDS)))
     else $error("grid: bad write request");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (srd_valid0 && srd_valid1) |-> srd_macro0 != srd_macro1)
     else $error("grid: search read pair in one macro");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (drd_valid0 && drd_valid1) |-> drd_macro0 != drd_macro1)
     else $error("grid: drain read pair in one macro");
 

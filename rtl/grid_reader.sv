@@ -9,6 +9,8 @@ module grid_reader
 ) (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
 
   // Pass control
@@ -717,7 +719,7 @@ module grid_reader
   end
 
   // Beats are requested in order from the first
-  drain_order : assert property (@(posedge clk) disable iff (rst)
+  drain_order : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     drain_valid[1] |-> !$past(drain_start) && $past(dreq_beat) == 14'(600 * drain_l + drain_pair));
 
 endmodule

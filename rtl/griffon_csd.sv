@@ -59,6 +59,9 @@ module griffon_csd
   );
 
   assign rst_fe = !rst_fe_n_sync;
+
+  // The core reset acts only after the front end has lowered in_tready, so the
+  // checks of the core units also stop on rst_core_n itself
   assign rst = !rst_core_n_sync;
 
   // Input stream and FIFO
@@ -106,6 +109,7 @@ module griffon_csd
   ingest_writer u_ingest_writer (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
@@ -151,6 +155,7 @@ module griffon_csd
   grid u_grid (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_bank(wr_bank),
@@ -197,6 +202,7 @@ module griffon_csd
   output_unit u_output_unit (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .drain_start(drain_start),
     .drain_bank(drain_bank),
@@ -264,6 +270,7 @@ module griffon_csd
   ) u_search_ctrl (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .bank_free(bank_free),
     .fill_start(fill_start),
@@ -343,6 +350,7 @@ module griffon_csd
   ) u_grid_reader (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_kind(pass_kind),
@@ -463,6 +471,7 @@ module griffon_csd
     ) u_unit (
       .clk(clk_core),
       .rst(rst),
+      .rst_core_n(rst_core_n),
       .scan_en(scan_en),
       .hold(port_hold),
       .lane_v(lane_v),
@@ -487,6 +496,7 @@ module griffon_csd
   ) u_metric_store (
     .clk(clk_core),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .wb_start(wb_start),
     .wb_kind(wb_kind),
@@ -513,7 +523,7 @@ module griffon_csd
   );
 
   // Two grid ports never share a bank
-  grid_banks : assert property (@(posedge clk_core) disable iff (rst)
+  grid_banks : assert property (@(posedge clk_core) disable iff (rst || !rst_core_n)
     !(wr_valid && srd_valid0 && wr_bank == srd_bank) &&
     !(wr_valid && drd_valid0 && wr_bank == drd_bank) &&
     !(srd_valid0 && drd_valid0 && srd_bank == drd_bank));

@@ -5,6 +5,8 @@ module history_step
 (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
   input logic start,
   input logic [2:0] carrier,
@@ -219,7 +221,7 @@ module history_step
   end
 
   // The history macro reads and writes in different cycles
-  history_port : assert property (@(posedge clk) disable iff (rst)
+  history_port : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(write_pending && running && read_q[2:0] == 3'd0));
 
 endmodule

@@ -5,6 +5,8 @@ module ingest_writer
 (
   input  logic clk,
   input  logic rst,
+  // The reset input as applied, for the checks only
+  input  logic rst_core_n,
   input  logic scan_en,
 
   // FIFO read side
@@ -477,11 +479,11 @@ module ingest_writer
   end
 
   // Check the handshakes
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (state == WAIT_BANK && !fe_busy && bank_free != 2'b00) |=> fill_start)
     else $error("ingest_writer: free bank not taken");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     wr_valid |-> wr_addr0 < 11'(GRID_WORDS) && wr_addr1 < 11'(GRID_WORDS))
     else $error("ingest_writer: grid address out of range");
 

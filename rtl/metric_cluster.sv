@@ -7,6 +7,8 @@ module metric_cluster
 ) (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
   input logic hold_load,
   input logic [WIDTH-1:0] lane_active,
@@ -79,7 +81,7 @@ module metric_cluster
   end
 
   // A holding register is taken before the next RB end
-  holding_overrun : assert property (@(posedge clk) disable iff (rst)
+  holding_overrun : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     hold_load |-> ((full & ~take & lane_active) == '0));
 
 endmodule

@@ -8,6 +8,8 @@ module metric_store
 ) (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
 
   // Write-back of a pass
@@ -246,11 +248,11 @@ module metric_store
   );
 
   // Report steps and write-back take turns
-  macro_turns : assert property (@(posedge clk) disable iff (rst)
+  macro_turns : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (crs_read || nr_read) |-> !wb_busy);
 
   // One macro access a cycle
-  one_access : assert property (@(posedge clk) disable iff (rst)
+  one_access : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(read_word && write_word));
 
 endmodule

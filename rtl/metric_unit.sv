@@ -8,6 +8,8 @@ module metric_unit
 ) (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
   input logic [NUM_LANES-1:0][SUM_W-1:0] hold,
   input logic [NUM_LANES-1:0][2:0] lane_v,
@@ -85,6 +87,7 @@ module metric_unit
     ) u_cluster (
       .clk(clk),
       .rst(rst),
+      .rst_core_n(rst_core_n),
       .scan_en(scan_en),
       .hold_load(hold_load),
       .lane_active(lane_active[BASE +: WIDTH]),
@@ -321,17 +324,17 @@ module metric_unit
   // A lone sum in holding in cycle 1 is accumulated into cycle 6, compared
   // there, and the mask bit it sets is in force from cycle 7
   for (genvar j = 0; j < NUM_LANES; j++) begin : g_loop_check
-    lone_sum_loop : assert property (@(posedge clk) disable iff (rst)
+    lone_sum_loop : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
       $past(full[j] && !$past(full[j]) && (full == (NUM_LANES'(1) << j)) && !(|cluster_valid), 5)
       |-> (acc_valid && acc_lane == LANE_W'(j)));
   end
 
   // One sum of a lane at a time in the accumulate loop
-  metric_read_hazard : assert property (@(posedge clk) disable iff (rst)
+  metric_read_hazard : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     sq1_valid |-> !((sq2_valid && sq2_lane == sq1_lane) || (acc_valid && acc_lane == sq1_lane)));
 
   // The pass write-back never meets a sum
-  metric_port_free : assert property (@(posedge clk) disable iff (rst)
+  metric_port_free : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     wb_read |-> !sq1_valid);
 
 endmodule

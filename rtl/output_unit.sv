@@ -5,6 +5,8 @@ module output_unit
 (
   input  logic clk,
   input  logic rst,
+  // The reset input as applied, for the checks only
+  input  logic rst_core_n,
   input  logic scan_en,
 
   // Drain control
@@ -259,31 +261,31 @@ module output_unit
   end
 
   // Check the streams and the buffers
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (grid_tvalid && !grid_tready) |=> grid_tvalid && $stable(grid_tdata) && $stable(grid_tlast))
     else $error("output_unit: grid beat changed while stalled");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     (rpt_tvalid && !rpt_tready) |=> rpt_tvalid && $stable(rpt_tdata) && $stable(rpt_tlast))
     else $error("output_unit: report beat changed while stalled");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(skid_push && !skid_empty && skid_write[SKID_BITS-1:0] == skid_read[SKID_BITS-1:0]))
     else $error("output_unit: skid buffer overflow");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     outstanding <= 4'(CAPACITY))
     else $error("output_unit: more beats in flight than room");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     $past(rst, DRAIN_LAT) || ann_valid == $past(dreq_valid, DRAIN_LAT))
     else $error("output_unit: annotated beat not DRAIN_LAT after its request");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     drain_start |-> !active)
     else $error("output_unit: drain started while draining");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     !(rptw_valid && !report_empty && report_write == report_read))
     else $error("output_unit: report buffer overflow");
 

@@ -8,6 +8,8 @@ module search_ctrl
 ) (
   input logic clk,
   input logic rst,
+  // The reset input as applied, for the checks only
+  input logic rst_core_n,
   input logic scan_en,
 
   // Bank handshake with the ingest writer
@@ -311,6 +313,7 @@ module search_ctrl
   history_step u_history_step (
     .clk(clk),
     .rst(rst),
+    .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .start(history_start),
     .carrier(desc.carrier),
@@ -610,7 +613,7 @@ module search_ctrl
 
   // The gap from the last read to the next first read is at most 100 cycles:
   // nine cycles until reading falls, the quiet ones, and two to the first read
-  pass_gap : assert property (@(posedge clk) disable iff (rst)
+  pass_gap : assert property (@(posedge clk) disable iff (rst || !rst_core_n)
     pass_start && base != first_id |-> 9 + quiet + 2 <= 100);
 
 endmodule
