@@ -215,6 +215,21 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 check_setup -verbose > $out/check_setup.txt
+
+# List the endpoints that nothing times
+# check_setup also lists endpoints that a set_max_delay alone times; those have a timed
+# path and are left out.
+tee -variable setup -quiet {check_setup -verbose -unconstrained_endpoints}
+set handle [open $out/unconstrained.txt w]
+foreach line [split $setup \n] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+        continue
+    }
+    if {[llength [find_timing_paths -to [get_pins $name] -path_delay max]] == 0} {
+        puts $handle $name
+    }
+}
+close $handle
 foreach clock {clk_core clk_fe} {
     set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
     set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]

@@ -513,10 +513,8 @@ def check_reports(check, reports, figures, chain_heads):
     print("reports")
 
     # The first scan input of each chain is cut by the functional constraints on purpose
-    with open(os.path.join(reports, "check_setup.txt")) as handle:
-        setup = handle.read()
-    listed = re.search(r"There are \d+ unconstrained endpoints\.\n((?:  \S+\n)*)", setup)
-    endpoints = listed.group(1).split() if listed else []
+    with open(os.path.join(reports, "unconstrained.txt")) as handle:
+        endpoints = handle.read().split()
     unconstrained = [pin for pin in endpoints
                      if not (pin.endswith("/SI") and pin.rsplit("/", 1)[0] in chain_heads)]
     check.expect(not unconstrained, f"no unconstrained endpoint beside the chain heads ({unconstrained[:3]})")
