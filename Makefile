@@ -142,3 +142,23 @@ check_floorplan: $(FLOW)/place/place.def
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/pdn $(FLOW)/scan $(FLOW)/place $(FLOW)/place.png \
 	  $(FLOW)/picture.log $(FLOW)/equivalence
+
+# Clock tree, routing and final layout
+# Each stage reads the one before it and saves under build/flow/<stage>/.
+cts_threads = 8
+
+.PHONY: cts clean_routing
+
+cts: $(FLOW)/cts/cts.odb
+
+$(FLOW)/cts/inputs.sha: $(FLOW)/place/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/common.tcl $(CONSTRAINTS),$(call stage_words,cts))
+
+$(FLOW)/cts/cts.odb: $(FLOW)/cts/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/place/place.odb $(timed) \
+	  $(call run_layout,flow/cts.tcl,$(@D)/cts.log,$(cts_threads)) > /dev/null
+	@grep -E '^(cts|Error|\[ERROR)' $(@D)/cts.log || true
+	@echo "cts: $$(cat $(@D)/seconds.txt) s"
+
+clean_routing:
+	rm -rf $(FLOW)/cts

@@ -1,0 +1,465 @@
+# Clock tree of griffon_csd
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use [setting dont_use]
+
+# Estimate clock wires on M5
+# The platform's clock value (51 ohm/um) is far above that of the upper layers that the
+# trunks take; M5's (19 ohm/um) is close to what the routed tree sees.
+set_wire_rc -clock -layer M5
+
+# Keep the trunks on M6 and M7
+# The clock range applies to clock nets that reach no register or macro clock pin, so the
+# trunks and branches take M6 and M7 while the leaf nets route as signals.
+set_routing_layers -signal [setting floorplan_signal_layers] -clock M6-M7
+
+# Take the macros off the clock
+# The tree builder would give the SRAMs a tree of their own, clocked well apart from the
+# registers that talk to them. They are hung on the register tree once it stands.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend macro_pins $pin
+        $pin disconnect
+    }
+}
+figure macros_hung [llength $macro_pins]
+
+# Build the trees
+# The clock transition limit at SS is 45 ps. Given as -max_slew, it lets the leaves aim at
+# 40.5 ps; left to the constraints, they aimed at 34.6 ps and cost 37 ps more insertion
+# delay. Repeaters stand at most 100 um apart.
+set library_suffix _ASAP7_75t_[lindex [setting flavours] 0]
+set tree_cells [lmap size {6f 8 12f 16f 24} {string cat BUFx$size $library_suffix}]
+set branch_cell BUFx12f$library_suffix
+clock_tree_synthesis -root_buf BUFx16f$library_suffix -buf_list $tree_cells \
+    -max_slew 45 -max_skew 40 -distance_between_buffers 100
+
+# Time with the built tree
+# Reading the constraints again propagates the clocks and moves the port budgets to the
+# mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Helpers for the macro branches
+proc microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^BUFx} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Find the tree's nets
+# A trunk net is driven by a tree buffer and feeds only tree buffers; a leaf net reaches
+# register clock pins.
+set trunk_nets {}
+set register_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+            continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+            lappend register_pins $iterm
+        }
+    }
+    if {$driver ne "" && [is_buffer [$driver getInst]] && $loads == $buffers} {
+        lappend trunk_nets $net
+    }
+}
+
+# Measure the register arrival
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set clk_core_pins [lmap pin $register_pins {
+    expr {[get_name [get_property [get_pins [pin_name $pin]] clocks]] eq "clk_core" ? $pin : [continue]}
+}]
+set register_mean [mean_arrival $clk_core_pins]
+figure clk_core_register_mean_ps [format %.1f $register_mean]
+
+# Group the macro clock pins
+# Grid macros that face each other across a channel share a branch down its middle; the
+# ninth column and the metric macros each get their own.
+set groups {}
+foreach pin [lsort -command {apply {{a b} {
+    lassign [pin_xy $a] xa ya
+    lassign [pin_xy $b] xb yb
+    expr {$ya != $yb ? ($ya < $yb ? -1 : 1) : ($xa < $xb ? -1 : 1)}
+}}} $macro_pins] {
+    lassign [pin_xy $pin] x y
+    set last [lindex $groups end]
+    if {[llength $last] && [lindex [pin_xy [lindex $last end]] 1] == $y
+        && $x - [lindex [pin_xy [lindex $last end]] 0] < 20.0
+        && [[[$pin getInst] getMaster] getName] eq [setting grid_macro]} {
+        lset groups end [concat $last [list $pin]]
+    } else {
+        lappend groups [list $pin]
+    }
+}
+
+# Read the band from the floorplan
+set handle [open $::env(FLOW_REGIONS)]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^region_band (\S+) (\S+) (\S+) (\S+)} $line -> band_x0 band_y0 band_x1 band_y1]} {
+        break
+    }
+}
+close $handle
+
+# Lay out each branch
+# A grid branch runs down the middle of its channel from the band's edge to the macro end,
+# with repeaters at most 100 um apart. Every macro pin then gets a large buffer of its own
+# beside it, because one clock pin loads as much as about fifty registers.
+set branch_spacing 100.0
+set early_target 30.0
+proc chain_points {pins} {
+    set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+    set y [lindex [pin_xy [lindex $pins 0]] 1]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    if {[[[[lindex $pins 0] getInst] getMaster] getName] ne [setting grid_macro]} {
+        return {}
+    }
+    if {[llength $pins] == 1} {
+        set x [expr {$x + 4.0}]
+    }
+    if {$y > $::band_y1} {
+        set start [expr {$::band_y1 - 2.0}]
+        set end [expr {$y - 6.0}]
+    } else {
+        set start [expr {$::band_y0 + 2.0}]
+        set end [expr {$y + 6.0}]
+    }
+    set segments [expr {int(ceil(abs($end - $start) / $::branch_spacing))}]
+    set points {}
+    for {set step 0} {$step <= $segments} {incr step} {
+        lappend points [list $x [expr {$start + ($end - $start) * $step / $segments}]]
+    }
+    return $points
+}
+
+# Place a pin's own buffer
+# It stands 3 um off the macro edge that holds the pin.
+proc end_point {pin} {
+    lassign [pin_xy $pin] x y
+    set box [[$pin getInst] getBBox]
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    return [list [expr {$x + ($x > $centre ? 3.0 : -3.0)}] $y]
+}
+
+# Pick a tap for a branch
+# The tap is the trunk net within 150 um of the branch's start whose arrival, with the
+# branch's own delay and about 0.3 ps per micron of lead-in, best meets the target.
+proc tap_distance {net point} {
+    lassign [pin_xy [net_driver $net]] x y
+    return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+proc pick_tap {point target delay} {
+    set best ""
+    set best_cost 1e9
+    foreach net $::trunk_nets {
+        set distance [tap_distance $net $point]
+        if {$distance > 150.0} {
+            continue
+        }
+        set cost [expr {abs([arrival [net_driver $net]] + $delay + 0.3 * $distance - $target)}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Lead a branch from its tap
+# A repeater beside the tap's driver keeps the trunk net short; more follow on the straight
+# line to the branch's start, at most a spacing apart.
+proc lead_in {start tap} {
+    lassign [pin_xy [net_driver $tap]] x0 y0
+    lassign $start x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length < 15.0} {
+        return {}
+    }
+    set steps [expr {int(ceil($length / $::branch_spacing))}]
+    set lead {}
+    for {set step 0} {$step < $steps} {incr step} {
+        set share [expr {double($step) / $steps}]
+        lappend lead [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    return $lead
+}
+
+# Build a branch
+proc add_buffer {name cell point input} {
+    lassign $point x y
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block "${name}_net"]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+proc build_branch {name pins points tap} {
+    set input $tap
+    set cells {}
+    foreach point $points {
+        set inst [add_buffer ${name}_[llength $cells] $::branch_cell $point $input]
+        set input [[$inst findITerm Y] getNet]
+        lappend cells $inst
+    }
+    foreach pin $pins {
+        set inst [add_buffer ${name}_[llength $cells] $::end_cell [end_point $pin] $input]
+        $pin connect [[$inst findITerm Y] getNet]
+        lappend cells $inst
+    }
+    return $cells
+}
+
+proc remove_branch {cells} {
+    foreach cell $cells {
+        set net [[$cell findITerm Y] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $cell
+    }
+}
+
+# Hang the macros
+# A first branch guesses 30 ps a buffer; later tries take the delay measured on the last
+# one, and the branch nearest the target is kept. The macros aim 30 ps ahead of the
+# registers, which helps hold at their inputs and costs nothing on the read paths.
+set end_cell BUFx24$library_suffix
+set target [expr {$register_mean - $early_target}]
+set branch 0
+foreach pins $groups {
+    set chain [chain_points $pins]
+    set start [expr {[llength $chain] ? [lindex $chain 0] : [end_point [lindex $pins 0]]}]
+    set delay [expr {30.0 * ([llength $chain] + 1)}]
+    set tried {}
+    set best ""
+    set best_miss 1e9
+    for {set round 0} {$round < 3} {incr round} {
+        set tap [pick_tap $start $target $delay]
+        if {$tap eq ""} {
+            puts "Error: no trunk net near $start for [pin_name [lindex $pins 0]]"
+            exit 1
+        }
+        if {$tap in $tried} {
+            break
+        }
+        lappend tried $tap
+        set cells [build_branch clock_branch_$branch $pins [concat [lead_in $start $tap] $chain] $tap]
+        estimate_parasitics -placement
+        set reached [arrival [lindex $pins 0]]
+        set delay [expr {$reached - [arrival [net_driver $tap]] - 0.3 * [tap_distance $tap $start]}]
+        remove_branch $cells
+        if {abs($reached - $target) < $best_miss} {
+            set best $tap
+            set best_miss [expr {abs($reached - $target)}]
+        }
+        if {$best_miss <= 10.0} {
+            break
+        }
+    }
+    build_branch clock_branch_$branch $pins [concat [lead_in $start $best] $chain] $best
+    estimate_parasitics -placement
+    foreach pin $pins {
+        figure macro_arrival_ps "[plain_name [$pin getInst]] [format %.1f [arrival $pin]]"
+    }
+    incr branch
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -setup -digits 1 > $out/skew_built.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths_built.txt
+
+# Repair slew, load and fanout
+# The tree builder upsizes clock gates, whose enable drivers then see far more load.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold
+# Hold is repaired at SS alone, so it keeps a margin for the fast corner.
+set hold_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Upsize the drivers of slow clock pins
+# Legalizing after repair moves a few registers away from their leaf buffer, so a pin that
+# comes within 2 ps of the limit gets a larger driver.
+set clock_slew_aim 43.0
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        continue
+    }
+    set slow 0
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [get_property [get_pins [pin_name $iterm]] slew_max] > $clock_slew_aim} {
+            set slow 1
+        }
+    }
+    set inst [$driver getInst]
+    set index [lsearch $tree_cells [[$inst getMaster] getName]]
+    if {$slow && $index >= 0 && $index < [llength $tree_cells] - 1} {
+        replace_cell [$inst getName] [lindex $tree_cells [expr {$index + 1}]]
+        incr upsized
+    }
+}
+figure clock_buffers_upsized $upsized
+detailed_placement
+estimate_parasitics -placement
+
+# Report timing
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+report_clock_skew -setup -digits 1 > $out/skew.txt
+report_clock_skew -hold -digits 1 >> $out/skew.txt
+foreach clock {clk_core clk_fe} {
+    foreach {check delay} {setup max hold min} {
+        set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
+        set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        set failing [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max 0]
+        set negative 0.0
+        foreach path $failing {
+            set negative [expr {$negative + [get_property $path slack]}]
+        }
+        figure ${clock}_${check}_wns_ps [format %.1f $slack]
+        figure ${clock}_${check}_tns_ps [format %.1f $negative]
+        figure ${clock}_${check}_failing_endpoints [llength $failing]
+    }
+}
+
+# Report the clock arrivals
+# Insertion delay and spread are taken at the register clock pins, the macros apart.
+foreach clock {clk_core clk_fe} {
+    set arrivals {}
+    foreach pin $register_pins {
+        set sta_pin [get_pins [pin_name $pin]]
+        if {[get_name [get_property $sta_pin clocks]] eq $clock} {
+            lappend arrivals [get_property $sta_pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    figure ${clock}_registers [llength $arrivals]
+    figure ${clock}_insertion_ps "[format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]], mean [format %.1f $mean]"
+    figure ${clock}_register_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+set macro_arrivals [lmap pin $macro_pins {arrival $pin}]
+figure macro_insertion_ps "[format %.1f [tcl::mathfunc::min {*}$macro_arrivals]] to [format %.1f [tcl::mathfunc::max {*}$macro_arrivals]]"
+
+# Report the worst clock transition
+# Every clock net's loads count: registers, clock gates, macros and tree buffers.
+set worst_slew 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [pin_name $iterm]
+        }
+    }
+}
+figure worst_clock_transition_ps "[format %.1f $worst_slew] at [string map {\\ {}} $worst_pin]"
+
+# Report the cell mix
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    dict incr counts cells
+    set output [$inst findITerm Y]
+    if {[is_buffer $inst] || [regexp {^(HB|INV)} [$master getName]]} {
+        dict incr counts buffers
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+            dict incr counts clock_buffers
+        }
+    }
+}
+dict for {name count} $counts {
+    figure $name $count
+}
+set core [$block getCoreArea]
+figure utilization [format %.4f [expr {[area_of [$block getInsts]] / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+
+# Check placement
+set placement_ok [expr {[catch {check_placement -verbose -report_file_name $out/check_placement.txt} message] == 0}]
+figure placement_legal $placement_ok
+
+save_stage cts 1
