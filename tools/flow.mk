@@ -31,6 +31,10 @@ endef
 EQUIV_DIR = $(realpath build)/flow/equivalence
 EQUIV_BUDGET_S = 3000
 
+# Hold both resets low for longer than the 16 clk_fe cycles of the minimum reset, so that
+# registers pair from the reset on rather than from any power-up state.
+EQUIV_RESET_CYCLES = 20
+
 define write_equivalence_job
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -44,6 +48,8 @@ define write_equivalence_job
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, clk_fe]"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_fe_n: 0}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "control_rule: off"; \
 	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
 	  echo "hints: ['in/stages']"; \
