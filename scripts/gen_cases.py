@@ -46,7 +46,6 @@ LTE_LEVEL = 5_000_000
 MBSFN_LEVEL = 500_000
 NR_LEVEL = 1_500_000
 
-PORT_CODE = {1: 0, 2: 1, 4: 2}
 CODE_PORTS = {0: 1, 1: 2, 2: 4}
 
 
@@ -72,6 +71,15 @@ class LteCell:
     ports: int = 1
     mbsfn: bool = False
     amplitude: int = CRS_AMPLITUDE
+    silent: tuple = ()
+
+    # A port in silent sends no CRS, so a 4-port cell can lack port 2 or 3
+    def sending(self):
+        return [port for port in range(self.ports) if port not in self.silent]
+
+    def code(self):
+        sending = self.sending()
+        return 2 if 2 in sending and 3 in sending else (1 if 1 in sending else 0)
 
 
 @dataclass
@@ -129,7 +137,7 @@ def synthesize(rng, descriptor, lte_cells=(), nr_cells=()):
                 continue
             a, b = crs_qpsk(descriptor.subframe, l)
             for port, offset in CRS_PORTS[l]:
-                if port >= cell.ports:
+                if port not in cell.sending():
                     continue
                 k = 6 * m + (cell.identity + offset) % 6
                 amplitude = cell.amplitude * (PORT23_BOOST if port >= 2 else 1)
@@ -216,7 +224,7 @@ class Case:
         d = self.descriptor(carrier, 0, 0, ssb)
         expect = Expect()
         if d.lte_searched:
-            expect.lte = {c.identity: (0, PORT_CODE[c.ports]) for c in lte
+            expect.lte = {c.identity: (0, c.code()) for c in lte
                           if not c.mbsfn and d.lte_first <= c.identity <= d.lte_last}
         if d.nr_searched:
             expect.nr = {c.identity: c.ssb_index for c in nr if d.nr_first <= c.identity <= d.nr_last}
@@ -244,11 +252,12 @@ def check_expectations(case, run):
         if result.mbsfn_declared != expect.mbsfn:
             problems.append(f"{where}: mbsfn {result.mbsfn_declared} against {expect.mbsfn}")
 
-        # compare the CRS mask with the detected cells
+        # compare the CRS mask with the detected cells and the ports they send
         wanted = np.zeros((4, 6), dtype=bool)
+        sending = {cell.identity: cell.sending() for cell in lte if not cell.mbsfn}
         for identity, (mbsfn, code) in expect.lte.items():
             if not mbsfn:
-                wanted[:CODE_PORTS[code], identity % 6] = True
+                wanted[sending.get(identity, list(range(CODE_PORTS[code]))), identity % 6] = True
         if d.lte_searched and not np.array_equal(result.crs_full, wanted):
             problems.append(f"{where}: CRS mask {result.crs_full.astype(int).tolist()}")
 
@@ -386,6 +395,7 @@ def case_malformed(seed):
     case.packet([header_word(TYPE_CONFIG, 1, writes=3)] + [zero_threshold] * 4)
     case.packet([header_word(TYPE_CONFIG, 1, writes=4)] + [zero_threshold] * 2)
     case.packet([header_word(TYPE_CONFIG, 1, writes=2), zero_threshold, write_word(7, 0)])
+    case.packet([header_word(TYPE_CONFIG, 1, writes=2), write_word(7, 0), zero_threshold])
     case.packet([header_word(TYPE_SUBFRAME, 1, 3, 1, 1)])
     case.packet([header_word(TYPE_CONFIG, 1, writes=1)])
 
@@ -397,7 +407,7 @@ def case_malformed(seed):
     # the generation must be unchanged, so the cell is an MBSFN survivor
     case.subframe(1, 3, 3, 1, lte=[LteCell(9, 2, mbsfn=True)], nr=nr,
                   expect=Expect(lte={9: (1, 1)}, nr={25: 6}, mbsfn=1, note="no dropped configuration committed"))
-    case.final_drops = 13
+    case.final_drops = 14
     return case
 
 
@@ -476,13 +486,39 @@ def rank_threshold(case, grid, carrier, frame, subframe, identities, count):
 
 
 def case_mask_loop(seed):
-    case = Case("mask_loop", seed, "CRS found in the last LTE pass masks the SSS and PBCH of the NR passes")
+    case = Case("mask_loop", seed, "CRS found in the last LTE pass masks the SSS and PBCH of the NR passes, "
+                                   "then port sets that give code 1 in the other bank")
     case.config(2, [(CONTROL, control()), (LTE_RANGE, span(48, 63)), (NR_RANGE, span(288, 319)),
                     (SSB_POS, ssb_position(40, 6)), (LTE_THRESHOLD, LTE_LEVEL), (MBSFN_THRESHOLD, MBSFN_LEVEL),
                     (NR_THRESHOLD, 700_000)])
     case.subframe(2, 9, 1, 1, lte=[LteCell(53, 4)], nr=[NrCell(301, 5, 3500, 3000)])
     case.checks.append(check_exclusion_matters)
+
+    # Search the other bank with cells that lack port 3 or port 2, so each takes code 1,
+    # and a 4-port cell in the last lane of a pass at 19 lanes
+    case.config(5, [(CONTROL, control(nr=0)), (LTE_RANGE, span(50, 81)), (LTE_THRESHOLD, LTE_LEVEL),
+                    (MBSFN_THRESHOLD, MBSFN_LEVEL)])
+    case.subframe(5, 9, 2, 0, lte=[LteCell(55, 4, silent=(3,)), LteCell(63, 4, silent=(2,)), LteCell(68, 4)])
+    case.checks.append(check_silent_ports)
     return case
+
+
+def check_silent_ports(case, run):
+    """Each silent port of a planted cell must stay below the threshold and the others above it."""
+    problems = []
+    for result, (expect, lte, nr) in zip(run.results, case.expects):
+        d = result.descriptor
+        if not d.lte_searched or result.lte_m is None:
+            continue
+        for cell in lte:
+            if not cell.silent:
+                continue
+            column = list(result.lte_ids).index(cell.identity)
+            for port in range(cell.ports):
+                above = result.lte_m[port, column] >= d.lte_threshold
+                if above == (port in cell.silent):
+                    problems.append(f"port {port} of cell {cell.identity} is on the wrong side of the threshold")
+    return problems
 
 
 def check_exclusion_matters(case, run):
