@@ -146,19 +146,38 @@ clean:
 # Clock tree, routing and final layout
 # Each stage reads the one before it and saves under build/flow/<stage>/.
 cts_threads = 8
+route_threads = 8
+layout_hooks = tools/layout_hooks.tcl
 
-.PHONY: cts clean_routing
+# Hold is repaired at FF too, so these stages read the fast libraries beside the slow ones.
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+fast_env = FLOW_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
+
+.PHONY: cts route clean_routing
 
 cts: $(FLOW)/cts/cts.odb
 
 $(FLOW)/cts/inputs.sha: $(FLOW)/place/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/common.tcl $(CONSTRAINTS),$(call stage_words,cts))
+	$(call stamp,$< flow/cts.tcl flow/common.tcl $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,cts))
 
 $(FLOW)/cts/cts.odb: $(FLOW)/cts/inputs.sha
-	@$(layout_env) FLOW_IN=$(FLOW)/place/place.odb $(timed) \
+	@$(layout_env) $(fast_env) FLOW_IN=$(FLOW)/place/place.odb $(timed) \
 	  $(call run_layout,flow/cts.tcl,$(@D)/cts.log,$(cts_threads)) > /dev/null
 	@grep -E '^(cts|Error|\[ERROR)' $(@D)/cts.log || true
 	@echo "cts: $$(cat $(@D)/seconds.txt) s"
 
+route: $(FLOW)/route/route.odb
+
+$(FLOW)/route/inputs.sha: $(FLOW)/cts/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/common.tcl $(layout_hooks) $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,route))
+
+$(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha
+	@$(layout_env) $(fast_env) FLOW_IN=$(FLOW)/cts/cts.odb FLOW_LAYOUT_HOOKS=$(layout_hooks) $(timed) \
+	  $(call run_layout,flow/route.tcl,$(@D)/route.log,$(route_threads)) > /dev/null
+	@grep -E '^(route|Error|\[ERROR)' $(@D)/route.log || true
+	@echo "route: $$(cat $(@D)/seconds.txt) s"
+
+$(FLOW)/route/route.def: $(FLOW)/route/route.odb
+
 clean_routing:
-	rm -rf $(FLOW)/cts
+	rm -rf $(FLOW)/cts $(FLOW)/route

@@ -1,7 +1,27 @@
 # Clock tree of griffon_csd
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage
+
+# Read both corners
+# Setup is repaired at SS and hold at SS and FF, so each corner reads its own libraries;
+# the macros have a typical view only, which both corners read.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    foreach library $::env(FLOW_LIBS) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+    read_db $::env(FLOW_IN)
+    read_sdc $::env(FLOW_SDC)
+    set_wire_values
+}
+
+read_corners
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -77,6 +97,109 @@ proc net_driver {net} {
     }
     return ""
 }
+
+# Reorder the scan chains by clock leaf
+# Neighbours in a chain that hang on different leaves of the tree missed hold at FF by up to
+# 40 ps, and their SI paths took 8,700 of 10,700 hold buffers. Each chain keeps its flops
+# and both ends; the flops in between are grouped by leaf net, in the order in which the
+# leaves first appear, so a chain changes leaf only between groups. Placement may have
+# reached an SI through buffers or a pair of inverters; each SI is now joined straight to
+# its predecessor's QN, which carries the same value, and the cells that only fed it go.
+proc scan_successor {net} {
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && !$inverted} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [[$inst findITerm Y] getNet] $inverted
+            } elseif {[regexp {^INV} $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            }
+        }
+    }
+    return ""
+}
+
+proc drop_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] > 1} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc hop_length {from to} {
+    lassign [pin_xy [$from findITerm QN]] x0 y0
+    lassign [pin_xy [$to findITerm SI]] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+set hops_before 0.0
+set hops_after 0.0
+set leaf_changes_before 0
+set leaf_changes_after 0
+for {set chain 0} {$chain <= max([setting scan_chains_core], [setting scan_chain_fe])} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {[set pin [scan_successor $net]] ne ""} {
+        lappend flops [$pin getInst]
+        set net [[[$pin getInst] findITerm QN] getNet]
+    }
+    if {[llength $flops] < 3} {
+        puts "Error: scan chain $chain could not be traced"
+        exit 1
+    }
+
+    # Group the inner flops by leaf
+    set groups [dict create]
+    foreach inst [lrange $flops 1 end-1] {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set order [concat [lindex $flops 0] {*}[dict values $groups] [lindex $flops end]]
+
+    # Rewire each SI to its new predecessor
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set previous [lindex $order [expr {$index - 1}]]
+        set inst [lindex $order $index]
+        set hops_before [expr {$hops_before + [hop_length [lindex $flops [expr {$index - 1}]] [lindex $flops $index]]}]
+        set hops_after [expr {$hops_after + [hop_length $previous $inst]}]
+        foreach {list counter} {flops leaf_changes_before order leaf_changes_after} {
+            set one [lindex [set $list] [expr {$index - 1}]]
+            set two [lindex [set $list] $index]
+            if {[[$one findITerm CLK] getNet] ne [[$two findITerm CLK] getNet]} {
+                incr $counter
+            }
+        }
+        set input [$inst findITerm SI]
+        set target [[$previous findITerm QN] getNet]
+        set old [$input getNet]
+        if {$old ne $target} {
+            $input disconnect
+            $input connect $target
+            drop_unread $old
+        }
+    }
+}
+figure scan_leaf_changes "[expr {$leaf_changes_before}] before, $leaf_changes_after after"
+figure scan_hop_length_um "[format %.0f $hops_before] before, [format %.0f $hops_after] after"
+estimate_parasitics -placement
 
 # Find the tree's nets
 # A trunk net is driven by a tree buffer and feeds only tree buffers; a leaf net reaches
@@ -336,8 +459,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup, then hold
-# Hold is repaired at SS alone, so it keeps a margin for the fast corner.
-set hold_margin 20
+# Hold is repaired at SS and FF together, with 10 ps in hand for what routing changes.
+set hold_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -374,28 +497,36 @@ figure clock_buffers_upsized $upsized
 detailed_placement
 estimate_parasitics -placement
 
+# Report slack by clock
+# Setup is reported at SS, hold at SS and at FF.
+proc report_slacks {prefix} {
+    foreach clock {clk_core clk_fe} {
+        foreach {check delay corner} {setup max slow hold min slow hold_ff min fast} {
+            set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+            set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+            set failing [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+            set negative 0.0
+            foreach path $failing {
+                set negative [expr {$negative + [get_property $path slack]}]
+            }
+            figure ${prefix}${clock}_${check}_wns_ps [format %.1f $slack]
+            figure ${prefix}${clock}_${check}_tns_ps [format %.1f $negative]
+            figure ${prefix}${clock}_${check}_failing_endpoints [llength $failing]
+        }
+    }
+}
+
 # Report timing
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+    > $out/hold_paths_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_clock_skew -setup -digits 1 > $out/skew.txt
 report_clock_skew -hold -digits 1 >> $out/skew.txt
-foreach clock {clk_core clk_fe} {
-    foreach {check delay} {setup max hold min} {
-        set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
-        set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-        set failing [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1000000 \
-            -endpoint_path_count 1 -slack_max 0]
-        set negative 0.0
-        foreach path $failing {
-            set negative [expr {$negative + [get_property $path slack]}]
-        }
-        figure ${clock}_${check}_wns_ps [format %.1f $slack]
-        figure ${clock}_${check}_tns_ps [format %.1f $negative]
-        figure ${clock}_${check}_failing_endpoints [llength $failing]
-    }
-}
+report_slacks ""
 
 # Report the clock arrivals
 # Insertion delay and spread are taken at the register clock pins, the macros apart.
