@@ -153,7 +153,7 @@ layout_hooks = tools/layout_hooks.tcl
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 fast_env = FLOW_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
 
-.PHONY: cts route clean_routing
+.PHONY: cts route check_clock_trunks test_clock_trunks clean_routing
 
 cts: $(FLOW)/cts/cts.odb
 
@@ -178,6 +178,16 @@ $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha
 	@echo "route: $$(cat $(@D)/seconds.txt) s"
 
 $(FLOW)/route/route.def: $(FLOW)/route/route.odb
+
+# Clock trunk layers
+# Every net that drives clock buffers must keep to M6 and M7 but for 10 um, pin access
+# excluded; the test shows the report passing a good case and failing a bad one.
+check_clock_trunks: $(FLOW)/route/route.def
+	python3 scripts/clock_trunks.py --def $< --lef $(LEFS) --report $(FLOW)/route/clock_trunks.tsv
+
+test_clock_trunks:
+	python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/good.def --lef $(LEFS)
+	! python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/bad.def --lef $(LEFS)
 
 clean_routing:
 	rm -rf $(FLOW)/cts $(FLOW)/route
