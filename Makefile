@@ -153,7 +153,7 @@ layout_hooks = tools/layout_hooks.tcl
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 fast_env = FLOW_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
 
-.PHONY: cts route check_clock_trunks test_clock_trunks clean_routing
+.PHONY: cts route final check_clock_trunks test_clock_trunks clean_routing
 
 cts: $(FLOW)/cts/cts.odb
 
@@ -179,6 +179,24 @@ $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha
 
 $(FLOW)/route/route.def: $(FLOW)/route/route.odb
 
+final: $(FLOW)/final/$(design).gds
+
+$(FLOW)/final/inputs.sha: $(FLOW)/route/route.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/common.tcl,$(call stage_words,final))
+
+$(FLOW)/final/$(design).def $(FLOW)/final/$(design).v &: $(FLOW)/final/inputs.sha
+	@$(layout_env) FLOW_IN=$(FLOW)/route/route.odb $(timed) \
+	  $(call run_layout,flow/final.tcl,$(@D)/final.log,$(route_threads)) > /dev/null
+	@grep -E '^(final|Error|\[ERROR)' $(@D)/final.log || true
+	@echo "final: $$(cat $(@D)/seconds.txt) s"
+
+# Merge the cell layouts into the GDS
+CELL_GDS = $(foreach flavour,$(flavours),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW)/final/$(design).gds: $(FLOW)/final/$(design).def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --lef $(LEFS) --gds $(CELL_GDS) \
+	  --technology $(PLATFORM)/KLayout/asap7.lyt --output $@
+
 # Clock trunk layers
 # Every net that drives clock buffers must keep to M6 and M7 but for 10 um, pin access
 # excluded; the test shows the report passing a good case and failing a bad one.
@@ -190,4 +208,4 @@ test_clock_trunks:
 	! python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/bad.def --lef $(LEFS)
 
 clean_routing:
-	rm -rf $(FLOW)/cts $(FLOW)/route
+	rm -rf $(FLOW)/cts $(FLOW)/route $(FLOW)/final
