@@ -32,7 +32,7 @@ LAST_NETLIST = $(FLOW)/place/$(design).v
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan pdn scan place picture check_floorplan grade clean FORCE
+.PHONY: ci flow synth floorplan pdn scan place picture check_floorplan grade clean FORCE
 
 flow: synth floorplan pdn scan place picture
 
@@ -209,3 +209,8 @@ test_clock_trunks:
 
 clean_routing:
 	rm -rf $(FLOW)/cts $(FLOW)/route $(FLOW)/final
+
+# Continuous integration
+# The checks that every landing must pass, through placement, as the README says.
+ci:
+	scripts/ci.sh
