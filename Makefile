@@ -66,7 +66,7 @@ grade:
 # Synthesis
 synth: $(FLOW)/synth/$(design).v
 
-$(FLOW)/synth/inputs.sha: FORCE
+$(FLOW)/synth/inputs.sha: $(SLOW_LIBS) $(MACRO_LIBS) FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SOURCES) $(SYNTH_SCRIPT) tools/flow.mk $(CONSTRAINTS) $(SLOW_LIBS) $(MACRO_LIBS),\
 	  $(call stage_words,synth) NUM_LANES=$(NUM_LANES))
 
