@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the long-life grade, OCV, aging and
+uncertainty in force, and with ideal clocks until the clock tree exists. Cells
+count every instance of the database (taps and repair buffers included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS (ps)
+     - clk_core TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - synth-lanes16 to synth-lanes19
+     - 82bd193
+     - synthesis
+     - estimate -88 (16 lanes)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 73,301 to 80,482
+     - not run
+   * - place-1
+     - 7950ba4
+     - placement
+     - +43.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 140,396
+     - 65.9%
+
+The records are in this folder: ``synth-lanes.rst`` and ``place-1.rst``.
