@@ -31,8 +31,6 @@ endef
 EQUIV_DIR = $(realpath build)/flow/equivalence
 EQUIV_BUDGET_S = 3000
 
-# SDFH's Liberty stores the complement of D while DFFHQN stores D, so after the scan swap
-# a register pairs with its RTL register at either polarity.
 # Hold both resets low for longer than the 16 clk_fe cycles of the minimum reset, so that
 # registers pair from the reset on rather than from any power-up state.
 EQUIV_RESET_CYCLES = 20
@@ -53,7 +51,6 @@ define write_equivalence_job
 	  echo "reset: {rst_core_n: 0, rst_fe_n: 0}"; \
 	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
 	  echo "control_rule: off"; \
-	  echo "polarity: either"; \
 	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
