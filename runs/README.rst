@@ -41,4 +41,16 @@ count every instance of the database (taps and repair buffers included).
      - 140,396
      - 65.9%
 
-The records are in this folder: ``synth-lanes.rst`` and ``place-1.rst``.
+   * - place-2
+     - 6d2af7e
+     - placement
+     - +34.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 127,887
+     - 66.0%
+
+The records are in this folder: ``synth-lanes.rst``, ``place-1.rst`` and
+``place-2.rst``.

@@ -9,8 +9,7 @@ commit f3dc49b. It reached placement with the 12 scan chains stitched and the
 design repaired at the slow corner. Clocks are ideal, so the clock tree's skew
 is not in these figures. A routed figure will differ.
 
-.. image:: place-1.png
-   :width: 420px
+The picture of this run was replaced by that of place-2 (``place-2.png``).
 
 Figures
 =======
