@@ -93,7 +93,8 @@ and the interface. A bench run is a run of the top-level testbench.
      - medium
      - Two lane clusters move to the east strip, and the floorplan check holds
        every region under 70% starting density.
-     - first placement run record, density by region
+     - run records place-1 and place-2, density by region (band 0.549 at
+       most), and the floorplan check
    * - 11
      - One M7 clock net of about 200 um from the north pin to the band gives
        far more than 45 ps of transition, and the grid macros' clock pins lie
@@ -103,7 +104,7 @@ and the interface. A bench run is a run of the top-level testbench.
        20 um. Trunks and macro branches run down the channels with a repeater
        at least every 120 um.
      - first clock tree run record, trunk layer report and worst clock
-       transition
+       transition (not yet run)
    * - 12
      - With ``grid_tready`` registered, the block sees a stall one cycle
        late and loads the next beat over one that the demodulator did not
