@@ -9,7 +9,7 @@ period=$3
 shift 3
 mkdir -p "$logs"
 
-pending_file=tb/pending
+pending_file=signoff/pending
 unexpected=0
 total_start=$(date +%s.%N)
 
