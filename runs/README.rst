@@ -52,5 +52,16 @@ count every instance of the database (taps and repair buffers included).
      - 127,887
      - 66.0%
 
-The records are in this folder: ``synth-lanes.rst``, ``place-1.rst`` and
-``place-2.rst``.
+   * - route-1
+     - 13be6ba, c92d9b4 and edits in progress
+     - detailed route
+     - +8.5
+     - 0
+     - +26.0 (SS), +10.1 (FF)
+     - 226 tracks at global route
+     - 8
+     - not counted
+     - not measured
+
+The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
+``place-2.rst`` and ``route-1.rst``.
