@@ -17,8 +17,18 @@ proc read_corners {} {
         read_liberty -corner fast $library
     }
     read_db $::env(FLOW_IN)
-    read_sdc $::env(FLOW_SDC)
+    read_constraints
     set_wire_values
+}
+
+# Read the constraints
+# The functional constraints cut the scan ports, which scan shift alone times. Their hold
+# checks do not depend on the period, so the hold side of those cuts is taken back, and
+# hold repair covers the scan ports as shift needs.
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 }
 
 read_corners
@@ -38,8 +48,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [setting floorplan_signal_layers] -clock M6-M7
 
 # Take the macros off the clock
-# The tree builder would give the SRAMs a tree of their own, clocked well apart from the
-# registers that talk to them. They are hung on the register tree once it stands.
+# The macros are hung on the register tree once it stands, on branches whose arrival is
+# chosen, rather than left to the tree builder.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -64,7 +74,7 @@ clock_tree_synthesis -root_buf BUFx16f$library_suffix -buf_list $tree_cells \
 # Reading the constraints again propagates the clocks and moves the port budgets to the
 # mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 estimate_parasitics -placement
 
 # Helpers for the macro branches
@@ -452,6 +462,32 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $out/skew_built.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths_built.txt
 
+# Repair the scan enable tree
+# Case analysis holds scan_en low, so its nets carry no slew, repair passes them by and
+# setup repair takes out their buffers, while sign-off judges them: placement left slews
+# of up to 595 ps at SE pins behind small inverters. The tree is repaired without the case
+# analysis, which the constraints then set again, and its cells are kept from later repairs.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_constraints
+set pending [list [[$block findBTerm scan_en] getNet]]
+set kept 0
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend pending [[$inst findITerm Y] getNet]
+            incr kept
+        }
+    }
+}
+figure scan_enable_cells_kept $kept
+estimate_parasitics -placement
+
 # Repair slew, load and fanout
 # The tree builder upsizes clock gates, whose enable drivers then see far more load.
 repair_design
@@ -468,9 +504,10 @@ global_connect
 estimate_parasitics -placement
 
 # Upsize the drivers of slow clock pins
-# Legalizing after repair moves a few registers away from their leaf buffer, so a pin that
-# comes within 2 ps of the limit gets a larger driver.
-set clock_slew_aim 43.0
+# Legalizing after repair moves a few registers away from their leaf buffer, and extracted
+# wires gave clock gate pins up to 4 ps more than these estimates, so a pin over 40 ps
+# gets a larger driver.
+set clock_slew_aim 40.0
 set upsized 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -521,7 +558,8 @@ proc report_slacks {prefix} {
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+report_checks -path_delay min -corner fast -group_path_count 3 \
+    -fields {slew capacitance fanout} -digits 1 \
     > $out/hold_paths_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_clock_skew -setup -digits 1 > $out/skew.txt

@@ -17,12 +17,30 @@ proc read_corners {} {
         read_liberty -corner fast $library
     }
     read_db $::env(FLOW_IN)
-    read_sdc $::env(FLOW_SDC)
+    read_constraints
     set_wire_values
+}
+
+# Read the constraints
+# The functional constraints cut the scan ports, which scan shift alone times. Their hold
+# checks do not depend on the period, so the hold side of those cuts is taken back, and
+# hold repair covers the scan ports as shift needs.
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 }
 
 set ::clock_tree_built 1
 read_corners
+
+# Check that the clocks are propagated
+foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} {
+        puts "Error: clock [get_name $clock] is not propagated"
+        exit 1
+    }
+}
 
 set block [ord::get_db_block]
 set_dont_use [setting dont_use]
@@ -111,10 +129,10 @@ report_wire_length -summary -global_route
 
 # Repair on the global routes
 # Extraction read up to 2% more slew than the global routes on a few long data nets, so
-# the repair keeps 5% of each limit in hand. Hold keeps the margin of the clock tree stage.
+# the repair keeps 10% of each limit in hand. Hold keeps the margin of the clock tree stage.
 set hold_margin 10
 global_route -start_incremental
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -162,12 +180,13 @@ save_stage route 1
 report_wire_length -summary -detailed_route
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
 report_slacks ""
 report_clock_transition
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
+report_checks -path_delay min -corner fast -group_path_count 3 \
+    -fields {slew capacitance fanout} -digits 1 \
     > $out/hold_paths_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_clock_skew -setup -digits 1 > $out/skew.txt
