@@ -7,7 +7,12 @@ tree, global and detailed routing on 2026-12-22, finishing at 23:04. The stage
 scripts were those of commits 13be6ba (clock tree) and c92d9b4 (routing),
 with edits that were in progress, so this run is not reproduced from a
 committed state. Its database was not streamed to GDS, and no sign-off run was
-made on it. It is recorded because it shows where the flow stands.
+made on it. It is recorded because it shows where the flow stands. Its setup and hold
+figures were timed without extracted wire parasitics, so they are estimates.
+A later run with extracted parasitics (commit 213a1a3, not yet recorded here)
+gave +3.6 ps setup and +23.0 / +10.2 ps hold at SS / FF, and signoff's
+slack check passed on it while electrical failed on 4 clock-gate pins at
+46.4 ps against the 45 ps limit.
 
 Figures
 =======
