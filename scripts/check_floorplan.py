@@ -14,7 +14,7 @@ POWER_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 WEST_PORTS = re.compile(r"^(in_\w+|clk_fe)(\[\d+\])?$")
 EAST_PORTS = re.compile(r"^(grid_\w+|rpt_\w+)(\[\d+\])?$")
 NORTH_PORTS = re.compile(r"^(clk_core|rst_core_n|rst_fe_n|scan_en|scan_in|scan_out)(\[\d+\])?$")
-TRACE_CELLS = re.compile(r"^(BUF|INV|HB)")
+TRACE_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 class Check:
