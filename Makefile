@@ -27,9 +27,10 @@ LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,$(flavours),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM)/lef/$(grid_macro).lef $(PLATFORM)/lef/$(metric_macro).lef
 
-LAST_NETLIST = $(FLOW)/place/$(design).v
+LAST_NETLIST = $(FLOW)/final/$(design).v
 
 include tools/flow.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: ci flow synth floorplan pdn scan place picture check_floorplan grade clean FORCE
@@ -80,7 +81,7 @@ $(FLOW)/synth/$(design).v: $(FLOW)/synth/inputs.sha
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
 $(FLOW)/floorplan/inputs.sha: $(FLOW)/synth/$(design).v FORCE
-	$(call stamp,$< $(FLOW)/synth/units.tsv flow/floorplan.tcl flow/common.tcl $(CONSTRAINTS) $(LEFS),\
+	$(call stamp,$< $(FLOW)/synth/units.tsv flow/floorplan.tcl flow/common.tcl flow/settings $(CONSTRAINTS) $(LEFS),\
 	  $(call stage_words,floorplan))
 
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan/inputs.sha
@@ -93,7 +94,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan/inputs.sha
 pdn: $(FLOW)/pdn/pdn.odb
 
 $(FLOW)/pdn/inputs.sha: $(FLOW)/floorplan/floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl flow/common.tcl,$(call stage_words,pdn))
+	$(call stamp,$< flow/pdn.tcl flow/common.tcl flow/settings,$(call stage_words,pdn))
 
 $(FLOW)/pdn/pdn.odb: $(FLOW)/pdn/inputs.sha
 	@$(layout_env) FLOW_IN=$(FLOW)/floorplan/floorplan.odb $(timed) \
@@ -105,7 +106,7 @@ $(FLOW)/pdn/pdn.odb: $(FLOW)/pdn/inputs.sha
 scan: $(FLOW)/scan/scan.odb
 
 $(FLOW)/scan/inputs.sha: $(FLOW)/pdn/pdn.odb FORCE
-	$(call stamp,$< flow/scan_swap.tcl flow/common.tcl,$(call stage_words,scan))
+	$(call stamp,$< flow/scan_swap.tcl flow/common.tcl flow/settings,$(call stage_words,scan))
 
 $(FLOW)/scan/scan.odb: $(FLOW)/scan/inputs.sha
 	@$(layout_env) FLOW_IN=$(FLOW)/pdn/pdn.odb $(timed) \
@@ -117,7 +118,7 @@ $(FLOW)/scan/scan.odb: $(FLOW)/scan/inputs.sha
 place: $(FLOW)/place/place.odb
 
 $(FLOW)/place/inputs.sha: $(FLOW)/scan/scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/common.tcl $(CONSTRAINTS),$(call stage_words,place) $(call stage_words,scan))
+	$(call stamp,$< flow/place.tcl flow/common.tcl flow/settings $(CONSTRAINTS),$(call stage_words,place) $(call stage_words,scan))
 
 $(FLOW)/place/place.odb: $(FLOW)/place/inputs.sha
 	@$(layout_env) FLOW_IN=$(FLOW)/scan/scan.odb $(timed) \
@@ -125,7 +126,7 @@ $(FLOW)/place/place.odb: $(FLOW)/place/inputs.sha
 	@grep -E '^(place|Error|\[ERROR)' $(@D)/place.log || true
 	@echo "place: $$(cat $(@D)/seconds.txt) s"
 
-$(FLOW)/place/place.def $(LAST_NETLIST): $(FLOW)/place/place.odb
+$(FLOW)/place/place.def $(FLOW)/place/$(design).v: $(FLOW)/place/place.odb
 
 # Picture of the placement
 picture: $(FLOW)/place.png
@@ -153,12 +154,12 @@ layout_hooks = tools/layout_hooks.tcl
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 fast_env = FLOW_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
 
-.PHONY: cts route final check_clock_trunks test_clock_trunks clean_routing
+.PHONY: cts route eco final check_clock_trunks test_clock_trunks check_routed test_check_routed clean_routing
 
 cts: $(FLOW)/cts/cts.odb
 
 $(FLOW)/cts/inputs.sha: $(FLOW)/place/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/common.tcl $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,cts))
+	$(call stamp,$< flow/cts.tcl flow/common.tcl flow/settings $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,cts))
 
 $(FLOW)/cts/cts.odb: $(FLOW)/cts/inputs.sha
 	@$(layout_env) $(fast_env) FLOW_IN=$(FLOW)/place/place.odb $(timed) \
@@ -169,7 +170,7 @@ $(FLOW)/cts/cts.odb: $(FLOW)/cts/inputs.sha
 route: $(FLOW)/route/route.odb
 
 $(FLOW)/route/inputs.sha: $(FLOW)/cts/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/common.tcl $(layout_hooks) $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,route))
+	$(call stamp,$< flow/route.tcl flow/common.tcl flow/settings $(layout_hooks) $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,route))
 
 $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha
 	@$(layout_env) $(fast_env) FLOW_IN=$(FLOW)/cts/cts.odb FLOW_LAYOUT_HOOKS=$(layout_hooks) $(timed) \
@@ -179,13 +180,26 @@ $(FLOW)/route/route.odb: $(FLOW)/route/inputs.sha
 
 $(FLOW)/route/route.def: $(FLOW)/route/route.odb
 
+eco: $(FLOW)/eco/eco.odb
+
+$(FLOW)/eco/inputs.sha: $(FLOW)/route/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/common.tcl flow/settings $(layout_hooks) $(FAST_LIBS) $(CONSTRAINTS),$(call stage_words,eco))
+
+$(FLOW)/eco/eco.odb: $(FLOW)/eco/inputs.sha
+	@$(layout_env) $(fast_env) FLOW_IN=$(FLOW)/route/route.odb FLOW_LAYOUT_HOOKS=$(layout_hooks) $(timed) \
+	  $(call run_layout,flow/eco.tcl,$(@D)/eco.log,$(route_threads)) > /dev/null
+	@grep -E '^(eco|Error|\[ERROR)' $(@D)/eco.log || true
+	@echo "eco: $$(cat $(@D)/seconds.txt) s"
+
+$(FLOW)/eco/eco.def: $(FLOW)/eco/eco.odb
+
 final: $(FLOW)/final/$(design).gds
 
-$(FLOW)/final/inputs.sha: $(FLOW)/route/route.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/common.tcl,$(call stage_words,final))
+$(FLOW)/final/inputs.sha: $(FLOW)/eco/eco.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/common.tcl flow/settings,$(call stage_words,final))
 
 $(FLOW)/final/$(design).def $(FLOW)/final/$(design).v &: $(FLOW)/final/inputs.sha
-	@$(layout_env) FLOW_IN=$(FLOW)/route/route.odb $(timed) \
+	@$(layout_env) FLOW_IN=$(FLOW)/eco/eco.odb $(timed) \
 	  $(call run_layout,flow/final.tcl,$(@D)/final.log,$(route_threads)) > /dev/null
 	@grep -E '^(final|Error|\[ERROR)' $(@D)/final.log || true
 	@echo "final: $$(cat $(@D)/seconds.txt) s"
@@ -200,15 +214,77 @@ $(FLOW)/final/$(design).gds: $(FLOW)/final/$(design).def scripts/merge_gds.py
 # Clock trunk layers
 # Every net that drives clock buffers must keep to M6 and M7 but for 10 um, pin access
 # excluded; the test shows the report passing a good case and failing a bad one.
-check_clock_trunks: $(FLOW)/route/route.def
-	python3 scripts/clock_trunks.py --def $< --lef $(LEFS) --report $(FLOW)/route/clock_trunks.tsv
+check_clock_trunks: $(FLOW)/eco/eco.def
+	python3 scripts/clock_trunks.py --def $< --lef $(LEFS) --report $(FLOW)/eco/clock_trunks.tsv
+
+# Routed layout
+# Router markers, wiring faults and negative slack fail, unless signoff/pending lists them.
+check_routed: $(FLOW)/eco/eco.odb
+	python3 scripts/check_routed.py --figures $(FLOW)/eco/figures.txt
+
+test_check_routed:
+	! python3 scripts/check_routed.py --figures tests/cases/routed/bad_figures.txt --pending /dev/null
 
 test_clock_trunks:
 	python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/good.def --lef $(LEFS)
 	! python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/bad.def --lef $(LEFS)
 
 clean_routing:
-	rm -rf $(FLOW)/cts $(FLOW)/route $(FLOW)/final
+	rm -rf $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
+
+# SLVT share and port register clocks
+# Both judge the last layout by default and write under build/checks/.
+CHECKS = build/checks
+check_threads = 4
+SLVT_DEF ?= $(FLOW)/final/$(design).def
+PORT_CLOCKS_DB ?= $(FLOW)/eco/eco.odb
+PORT_OFFSET_LIMIT_PS ?=
+
+.PHONY: check_slvt test_slvt check_port_clocks test_port_clocks
+
+check_slvt: $(SLVT_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py --def $< --lef $(LEFS) --spec doc/specification.rst --report $(CHECKS)/slvt_share.tsv
+
+# The bad case must fail on its share, not on an error.
+test_slvt:
+	@mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py --def tests/cases/slvt_share/good.def --lef $(LEFS)
+	python3 scripts/slvt_share.py --def tests/cases/slvt_share/bad.def --lef $(LEFS) > $(CHECKS)/slvt_bad.txt; \
+	  test $$? -eq 1 && grep '^slvt_share: FAIL, SLVT' $(CHECKS)/slvt_bad.txt
+
+# Time the routed database at SS; PORT_OFFSET_LIMIT_PS replaces the bar for a tighter run.
+check_port_clocks: $(PORT_CLOCKS_DB)
+	@mkdir -p $(CHECKS)/port_clocks
+	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(CHECKS)/port_clocks PORT_OFFSET_LIMIT_PS=$(PORT_OFFSET_LIMIT_PS) \
+	  $(call run_layout,scripts/port_clocks.tcl,$(CHECKS)/port_clocks/port_clocks.log,$(check_threads))
+
+# Clock one port register through four buffers in a copy; the check must fail on it.
+test_port_clocks: $(PORT_CLOCKS_DB)
+	@mkdir -p $(CHECKS)/port_clocks_late
+	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(CHECKS)/port_clocks_late \
+	  $(call run_layout,tests/cases/port_clocks/late_register.tcl,$(CHECKS)/port_clocks_late/late_register.log,$(check_threads)) \
+	  > /dev/null
+	@$(layout_env) FLOW_IN=$(CHECKS)/port_clocks_late/route.odb FLOW_OUT=$(CHECKS)/port_clocks_late \
+	  $(call run_layout,scripts/port_clocks.tcl,$(CHECKS)/port_clocks_late/port_clocks.log,$(check_threads)) \
+	  > /dev/null; status=$$?; rm -f $(CHECKS)/port_clocks_late/route.odb; \
+	  grep '^port_clocks: FAIL' $(CHECKS)/port_clocks_late/port_clocks.log; \
+	  test $$status -eq 1 && grep -q '^port_clocks: FAIL, 1 of .* rpt_data registers' $(CHECKS)/port_clocks_late/port_clocks.log
+
+# Sign-off
+# Rebuilds what is out of date through the GDS, runs the project's own checks, then the
+# sign-off command with every check. The command runs even when an own check fails, and
+# the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
+SIGNOFF_ARGS ?=
+OWN_CHECKS = check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
+  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim eqcheck
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(design).toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Continuous integration
 # The checks that every landing must pass, through placement, as the README says.

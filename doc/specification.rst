@@ -978,6 +978,10 @@ with the statement of work's figures (section Physical requirements).
      - 75 ps on data nets, 45 ps on clock nets
    * - SLVT share
      - at most 25% of instances, LVT unrestricted
+   * - Port register clock arrival
+     - within 5% of the period of the mean register arrival of its clock
+       (37.0 ps on clk_core, 101.7 ps on clk_fe), because the port budgets
+       count from that mean
 
 A clk_core cycle leaves 740.7 - 25 = 715.7 ps for launch, logic and setup.
 The macros' Liberty is typical-only, so every macro figure below is an

@@ -188,3 +188,115 @@ proc scan_growth {} {
     }
     return $growth
 }
+
+# Read both corners
+# Setup is repaired at SS and hold at SS and FF, so each corner reads its own libraries;
+# the macros have a typical view only, which both corners read.
+proc read_corners {} {
+    define_corners slow fast
+    foreach lef $::env(FLOW_LEFS) {
+        read_lef $lef
+    }
+    foreach library $::env(FLOW_LIBS) {
+        read_liberty -corner slow $library
+    }
+    foreach library $::env(FLOW_FAST_LIBS) {
+        read_liberty -corner fast $library
+    }
+    read_db $::env(FLOW_IN)
+    read_constraints
+    set_wire_values
+}
+
+# Read the constraints
+# The functional constraints cut the scan ports, which scan shift alone times. Their hold
+# checks do not depend on the period, so the hold side of those cuts is taken back, and
+# hold repair covers the scan ports as shift needs.
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+}
+
+# Report slack by clock
+# Setup is reported at SS, hold at SS and at FF.
+proc report_slacks {prefix} {
+    foreach clock {clk_core clk_fe} {
+        foreach {check delay corner} {setup max slow hold min slow hold_ff min fast} {
+            set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
+            set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+            set failing [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+            set negative 0.0
+            foreach path $failing {
+                set negative [expr {$negative + [get_property $path slack]}]
+            }
+            figure ${prefix}${clock}_${check}_wns_ps [format %.1f $slack]
+            figure ${prefix}${clock}_${check}_tns_ps [format %.1f $negative]
+            figure ${prefix}${clock}_${check}_failing_endpoints [llength $failing]
+        }
+    }
+}
+
+# Report the worst clock transition
+proc report_clock_transition {{prefix ""}} {
+    set worst 0.0
+    set where ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set where $name
+            }
+        }
+    }
+    figure ${prefix}worst_clock_transition_ps "[format %.1f $worst] at [string map {\\ {}} $where]"
+}
+
+# Set the routing layers
+# Signals stay at or below M7, and M8 and M9 carry the power grid. Clock nets that reach
+# no register or macro pin, the trunks and branches, keep to M6 and M7. The clock range
+# leaves out nets that drive clock gates beside buffers, because a gate's clock pin counts
+# as a register's, so every net that drives clock buffers also gets the layout tool's
+# per-net layer rule. Returns the number of such nets.
+proc set_layer_rules {} {
+    set_routing_layers -signal [setting floorplan_signal_layers] -clock M6-M7
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend trunks [$net getName]
+                break
+            }
+        }
+    }
+    keep_nets_on_layers $trunks M6-M7
+    return [llength $trunks]
+}
+
+# Report timing on extracted wires
+proc report_extracted {prefix} {
+    set out $::out
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
+    report_slacks $prefix
+    report_clock_transition $prefix
+    report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/${prefix}paths.txt
+    report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/${prefix}hold_paths.txt
+    report_checks -path_delay min -corner fast -group_path_count 3 \
+        -fields {slew capacitance fanout} -digits 1 \
+        > $out/${prefix}hold_paths_ff.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${prefix}electrical.txt
+    report_clock_skew -setup -digits 1 > $out/${prefix}skew.txt
+    report_clock_skew -hold -digits 1 >> $out/${prefix}skew.txt
+}

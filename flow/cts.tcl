@@ -2,35 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read both corners
-# Setup is repaired at SS and hold at SS and FF, so each corner reads its own libraries;
-# the macros have a typical view only, which both corners read.
-proc read_corners {} {
-    define_corners slow fast
-    foreach lef $::env(FLOW_LEFS) {
-        read_lef $lef
-    }
-    foreach library $::env(FLOW_LIBS) {
-        read_liberty -corner slow $library
-    }
-    foreach library $::env(FLOW_FAST_LIBS) {
-        read_liberty -corner fast $library
-    }
-    read_db $::env(FLOW_IN)
-    read_constraints
-    set_wire_values
-}
-
-# Read the constraints
-# The functional constraints cut the scan ports, which scan shift alone times. Their hold
-# checks do not depend on the period, so the hold side of those cuts is taken back, and
-# hold repair covers the scan ports as shift needs.
-proc read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
-    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
-}
-
 read_corners
 
 set block [ord::get_db_block]
@@ -533,26 +504,6 @@ foreach net [$block getNets] {
 figure clock_buffers_upsized $upsized
 detailed_placement
 estimate_parasitics -placement
-
-# Report slack by clock
-# Setup is reported at SS, hold at SS and at FF.
-proc report_slacks {prefix} {
-    foreach clock {clk_core clk_fe} {
-        foreach {check delay corner} {setup max slow hold min slow hold_ff min fast} {
-            set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
-            set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-            set failing [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
-                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-            set negative 0.0
-            foreach path $failing {
-                set negative [expr {$negative + [get_property $path slack]}]
-            }
-            figure ${prefix}${clock}_${check}_wns_ps [format %.1f $slack]
-            figure ${prefix}${clock}_${check}_tns_ps [format %.1f $negative]
-            figure ${prefix}${clock}_${check}_failing_endpoints [llength $failing]
-        }
-    }
-}
 
 # Report timing
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt

@@ -165,7 +165,8 @@ figure channel_um [format %.3f [setting floorplan_channel]]
 # top of the band and three down from its bottom, so that the metric store in the band
 # reaches all six within about 130 um, and the east pins and the output unit take the gap
 # between the stacks. The settings' order gives the north stack from the band up, then the
-# south stack from the band down.
+# south stack from the band down. Stacked macros keep a gap, because abutted ones put
+# the pin wires at one's edge beside the other's M4 supply stripes (M4 spacing).
 set metric_master [[lindex $metric_macros 0] getMaster]
 set metric_width [microns [$metric_master getWidth]]
 set metric_height [microns [$metric_master getHeight]]
@@ -174,6 +175,7 @@ set band_top [expr {$north_bottom - $halo}]
 set band_bottom [expr {$south_top + $halo}]
 set top [expr {$band_bottom - $halo}]
 set bottom [expr {$band_top + $halo}]
+set gap [setting floorplan_metric_gap]
 set index 0
 foreach pattern [setting floorplan_metric_order] {
     set matches [lmap inst $metric_macros {
@@ -186,10 +188,10 @@ foreach pattern [setting floorplan_metric_order] {
     set inst [lindex $matches 0]
     if {$index < 3} {
         set y [on_track $bottom $metric_master R0 up]
-        set bottom [expr {$y + $metric_height}]
+        set bottom [expr {$y + $metric_height + $gap}]
     } else {
         set y [on_track [expr {$top - $metric_height}] $metric_master R0 down]
-        set top $y
+        set top [expr {$y - $gap}]
     }
     place_macro -macro_name [$inst getName] -location [list $metric_x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM

@@ -2,35 +2,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read both corners
-# Setup is repaired at SS and hold at SS and FF, so each corner reads its own libraries;
-# the macros have a typical view only, which both corners read.
-proc read_corners {} {
-    define_corners slow fast
-    foreach lef $::env(FLOW_LEFS) {
-        read_lef $lef
-    }
-    foreach library $::env(FLOW_LIBS) {
-        read_liberty -corner slow $library
-    }
-    foreach library $::env(FLOW_FAST_LIBS) {
-        read_liberty -corner fast $library
-    }
-    read_db $::env(FLOW_IN)
-    read_constraints
-    set_wire_values
-}
-
-# Read the constraints
-# The functional constraints cut the scan ports, which scan shift alone times. Their hold
-# checks do not depend on the period, so the hold side of those cuts is taken back, and
-# hold repair covers the scan ports as shift needs.
-proc read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
-    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
-}
-
 set ::clock_tree_built 1
 read_corners
 
@@ -45,72 +16,9 @@ foreach clock [all_clocks] {
 set block [ord::get_db_block]
 set_dont_use [setting dont_use]
 
-# Report slack by clock
-# Setup is reported at SS, hold at SS and at FF.
-proc report_slacks {prefix} {
-    foreach clock {clk_core clk_fe} {
-        foreach {check delay corner} {setup max slow hold min slow hold_ff min fast} {
-            set worst [find_timing_paths -path_group $clock -path_delay $delay -corner $corner -group_path_count 1]
-            set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
-            set failing [find_timing_paths -path_group $clock -path_delay $delay -corner $corner \
-                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-            set negative 0.0
-            foreach path $failing {
-                set negative [expr {$negative + [get_property $path slack]}]
-            }
-            figure ${prefix}${clock}_${check}_wns_ps [format %.1f $slack]
-            figure ${prefix}${clock}_${check}_tns_ps [format %.1f $negative]
-            figure ${prefix}${clock}_${check}_failing_endpoints [llength $failing]
-        }
-    }
-}
-
-# Report the worst clock transition
-proc report_clock_transition {} {
-    set worst 0.0
-    set where ""
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set slew [get_property [get_pins $name] slew_max]
-            if {$slew > $worst} {
-                set worst $slew
-                set where $name
-            }
-        }
-    }
-    figure worst_clock_transition_ps "[format %.1f $worst] at [string map {\\ {}} $where]"
-}
-
 # Set the routing layers
-# Signals stay at or below M7, and M8 and M9 carry the power grid. Clock nets that reach
-# no register or macro pin, the trunks and branches, keep to M6 and M7.
-set_routing_layers -signal [setting floorplan_signal_layers] -clock M6-M7
-
-# Keep every net that drives clock buffers on M6 and M7
-# The clock range leaves out nets that drive clock gates beside buffers, because a gate's
-# clock pin counts as a register's. The layout tool's per-net layer rule takes them all.
 source $::env(FLOW_LAYOUT_HOOKS)
-set trunks {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend trunks [$net getName]
-            break
-        }
-    }
-}
-keep_nets_on_layers $trunks M6-M7
-figure clock_trunk_nets [llength $trunks]
+figure clock_trunk_nets [set_layer_rules]
 
 # Reserve routing capacity
 # M2 keeps a quarter of its tracks for pin access. With 0.25 on every layer 745 tracks
@@ -180,14 +88,4 @@ save_stage route 1
 report_wire_length -summary -detailed_route
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
-report_slacks ""
-report_clock_transition
-report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
-report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $out/hold_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 3 \
-    -fields {slew capacitance fanout} -digits 1 \
-    > $out/hold_paths_ff.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
-report_clock_skew -setup -digits 1 > $out/skew.txt
-report_clock_skew -hold -digits 1 >> $out/skew.txt
+report_extracted ""

@@ -56,8 +56,12 @@ PYTHON
 run_check documents check_documents
 run_check model python3 -m model check
 run_check function signoff run signoff/griffon_csd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-run_check flow make flow
+run_check flow make flow final
 run_check floorplan make check_floorplan
+run_check routed make check_routed
+run_check routed_test make test_check_routed
+run_check clock_trunks make check_clock_trunks
+run_check clock_trunks_test make test_clock_trunks
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
 run_check eqcheck make eqcheck
 

@@ -61,16 +61,16 @@ dict for {clock pins} $arrivals {
 }
 
 # Set the bar
-# Sign-off's clock check holds each port register within 5% of the period or 30 ps of the
-# mean arrival on ASAP7, whichever is larger. PORT_OFFSET_LIMIT_PS replaces it for every clock.
+# The port budgets count from the mean register arrival, so the specification holds each
+# port register within 5% of the period of that mean. PORT_OFFSET_LIMIT_PS replaces it for
+# every clock.
 set bar_share 0.05
-set bar_least 30.0
 proc bar {clock} {
     if {[info exists ::env(PORT_OFFSET_LIMIT_PS)] && $::env(PORT_OFFSET_LIMIT_PS) ne ""} {
         return $::env(PORT_OFFSET_LIMIT_PS)
     }
     set period [get_property [get_clocks $clock] period]
-    return [expr {max($::bar_share * $period, $::bar_least)}]
+    return [expr {$::bar_share * $period}]
 }
 
 # List the port groups
