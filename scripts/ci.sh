@@ -62,6 +62,12 @@ run_check routed make check_routed
 run_check routed_test make test_check_routed
 run_check clock_trunks make check_clock_trunks
 run_check clock_trunks_test make test_clock_trunks
+run_check slvt make check_slvt
+run_check slvt_test make test_slvt
+run_check port_clocks make check_port_clocks
+run_check port_clocks_test make test_port_clocks
+run_check gatesim make gatesim
+run_check gatesim_test make test_gatesim
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
 run_check eqcheck make eqcheck
 
