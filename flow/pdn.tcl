@@ -10,29 +10,33 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Lay the core grid
-# Vertical M9 straps cross the M1 and M2 rails, which join them by via stacks through M8.
-# Horizontal M8 straps are left out: beside them the rails in the 14 um pin channels form
-# channels that pdngen cannot repair with a horizontal layer (PDN-0179).
-set strap_layer [setting pdn_strap_layer]
+# The M1 and M2 rails run east to west, as M8 does, so thin M3 straps join them to the
+# M8 straps, and the M8 straps join the M9 straps above. Without M3, M8 crossed the rails
+# only where it lay right over them, and the rails between (PDN-0179) had no way up.
 set width [setting pdn_strap_width]
 set pitch [setting pdn_strap_pitch]
-define_pdn_grid -name core -pins $strap_layer
+set offset [expr {$pitch / 4}]
+define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width [setting pdn_rail_width] -followpins
 add_pdn_stripe -grid core -layer M2 -width [setting pdn_rail_width] -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $width -pitch $pitch -offset [expr {$pitch / 4}]
+add_pdn_stripe -grid core -layer M3 -width [setting pdn_tie_width] -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset
 
 # Join the layers
 # The deck wants a wider cut pitch than pdngen's default arrays above M6 (V6 spacing, and
-# M8 to M9), so every stack gets an explicit pitch.
+# M8 to M9), so every stack above M3 gets an explicit pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer] -cut_pitch [setting pdn_cut_pitch]
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch [setting pdn_cut_pitch]
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [setting pdn_cut_pitch]
 
 # Reach the macros
 # Their supply pins are M4 stripes across the macro. The core straps run on over the macros,
 # and the macro grid drops a via stack onto every stripe that a strap crosses.
 set macros "^([setting grid_macro]|[setting metric_macro])$"
 define_pdn_grid -name macros -macro -cells $macros -grid_over_boundary
-add_pdn_connect -grid macros -layers [list M4 $strap_layer] -cut_pitch [setting pdn_cut_pitch]
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [setting pdn_cut_pitch]
 
 pdngen -failed_via_report $out/failed_vias.txt
 

@@ -10,7 +10,7 @@ from collections import defaultdict
 ORIENT_FLIPS_X = {"N": False, "FS": False, "FN": True, "S": True}
 ORIENT_FLIPS_Y = {"N": False, "FN": False, "FS": True, "S": True}
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
-POWER_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
+POWER_STRAP_LAYERS = {"M1", "M2", "M3", "M8", "M9"}
 WEST_PORTS = re.compile(r"^(in_\w+|clk_fe)(\[\d+\])?$")
 EAST_PORTS = re.compile(r"^(grid_\w+|rpt_\w+)(\[\d+\])?$")
 NORTH_PORTS = re.compile(r"^(clk_core|rst_core_n|rst_fe_n|scan_en|scan_in|scan_out)(\[\d+\])?$")
@@ -316,9 +316,8 @@ def check_layers(check, design, settings):
     clock_low, clock_high = settings["floorplan_clock_layers"].split("-")
     check.expect(clock_low in SIGNAL_LAYERS and clock_high in SIGNAL_LAYERS,
                  f"clock routing {clock_low} to {clock_high} within M1 to M7")
-    check.expect(settings["pdn_strap_layer"] in ("M8", "M9"), f"power straps on {settings['pdn_strap_layer']}")
 
-    # Supply wires: rails on M1 and M2, straps on M8 and M9, via stacks between
+    # Supply wires: rails on M1 and M2, ties on M3, straps on M8 and M9, via stacks between
     straps = defaultdict(int)
     stray = []
     for net, layer, length in design["special"]:
@@ -326,7 +325,9 @@ def check_layers(check, design, settings):
             straps[layer] += 1
             if layer not in POWER_STRAP_LAYERS:
                 stray.append((net, layer, length))
-    check.expect(not stray and straps, f"supply wires only on M1, M2, M8 and M9 ({dict(straps)}, stray {stray[:2]})")
+    check.expect(straps.get("M8", 0) > 0 and straps.get("M9", 0) > 0,
+                 f"power straps on M8 ({straps.get('M8', 0)}) and M9 ({straps.get('M9', 0)})")
+    check.expect(not stray and straps, f"supply wires only on M1, M2, M3, M8 and M9 ({dict(straps)}, stray {stray[:2]})")
 
 
 def check_regions(check, design, settings, masters, floorplan):
