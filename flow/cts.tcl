@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
         lappend macro_pins $pin
+        set macro_clock($pin) [$pin getNet]
         $pin disconnect
     }
 }
@@ -77,6 +78,15 @@ proc net_driver {net} {
         }
     }
     return ""
+}
+
+# Find the net that a trunk buffers
+# Only buffers are passed, so a net behind a clock gate or an inverter keeps its own root.
+proc clock_root {net} {
+    while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
 }
 
 # Reorder the scan chains by clock leaf
@@ -210,6 +220,9 @@ foreach net [$block getNets] {
         lappend trunk_nets $net
     }
 }
+foreach net $trunk_nets {
+    set trunk_root($net) [clock_root $net]
+}
 
 # Measure the register arrival
 proc mean_arrival {pins} {
@@ -302,12 +315,15 @@ proc tap_distance {net point} {
     return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
 }
 
-proc pick_tap {point target delay} {
+# Tap only the macro's own clock
+# A trunk of the other clock or behind a clock gate may lie as near, and would change what
+# clocks the macro.
+proc pick_tap {point target delay root} {
     set best ""
     set best_cost 1e9
     foreach net $::trunk_nets {
         set distance [tap_distance $net $point]
-        if {$distance > 150.0} {
+        if {$distance > 150.0 || $::trunk_root($net) ne $root} {
             continue
         }
         set cost [expr {abs([arrival [net_driver $net]] + $delay + 0.3 * $distance - $target)}]
@@ -392,10 +408,17 @@ foreach pins $groups {
     set start [expr {[llength $chain] ? [lindex $chain 0] : [end_point [lindex $pins 0]]}]
     set delay [expr {30.0 * ([llength $chain] + 1)}]
     set tried {}
+    set root $macro_clock([lindex $pins 0])
+    foreach pin $pins {
+        if {$macro_clock($pin) ne $root} {
+            puts "Error: macros of one branch on different clocks: [pin_name $pin]"
+            exit 1
+        }
+    }
     set best ""
     set best_miss 1e9
     for {set round 0} {$round < 3} {incr round} {
-        set tap [pick_tap $start $target $delay]
+        set tap [pick_tap $start $target $delay $root]
         if {$tap eq ""} {
             puts "Error: no trunk net near $start for [pin_name [lindex $pins 0]]"
             exit 1
