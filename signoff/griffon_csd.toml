@@ -78,3 +78,35 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# clock-domain crossings, as the specification's Clocks and clock domains section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_ingress.core_ready", "u_fe_ingress.fe_busy", "u_fe_ingress.fifo.read_gray", "u_fe_ingress.fifo.write_gray"]
+reason = "two-stage synchronizers of the core handshake and of the FIFO's Gray pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_ingress.fifo.entry[*].word"]
+to = ["u_fe_ingress.fifo.read_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_fe_n"]
+to = ["u_fe_reset.stages"]
+reason = "asynchronous assertion, release through the clk_fe reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_fe_ingress.core_request_sync.stage1"]
+reason = "the core reset request is synchronized into clk_fe, which lowers in_tready before the core reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_fe_ingress.core_go"]
+reason = "clk_fe register that asserts the core reset through the clk_core reset synchronizer"
