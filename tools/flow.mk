@@ -21,62 +21,119 @@ define synthesize
 	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(@D)/reference.findings -o $(@D)/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
-	$(write_equivalence_job)
 endef
 
-# Equivalence job
-# The checker refuses paths through links and inputs in its own folder, so it runs in the
-# real build folder with its inputs one folder below. Where the reference holds x (findings
-# x, undriven, full_case, parallel_case), an x of the RTL lets any value pass.
+# Equivalence
+# The proof has two steps, and the last netlist counts as proved only if both pass. The RTL
+# step compares the reference with the synthesized netlist, with free registers and the
+# synthesis hints. The layout step compares the synthesized netlist with the last one
+# register by register, since the layout keeps every register name. The RTL straight
+# against the routed netlist had no answer within 900 s, where the RTL step took 8 minutes.
 EQUIV_DIR = $(realpath build)/flow/equivalence
-EQUIV_BUDGET_S = 3000
+EQUIV_THREADS = 8
+EQUIV_RTL_BUDGET_S = 1200
+EQUIV_LAYOUT_BUDGET_S = 600
+EQUIV_MEMORY_GB = 8
 
 # Hold both resets low for longer than the 16 clk_fe cycles of the minimum reset, so that
 # registers pair from the reset on rather than from any power-up state.
 EQUIV_RESET_CYCLES = 20
 
-define write_equivalence_job
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(design)'"; \
-	  echo "verilog_design2_top: '$(design)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SLOW_LIBS) $(MACRO_LIBS)),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/reference.findings; \
-	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk_core, clk_fe]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_core_n: 0, rst_fe_n: 0}"; \
-	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
-	  echo "control_rule: off"; \
-	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'equivalence.log'"; \
-	  echo "threads: 8"; \
-	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	} > $(@D)/equivalence.yaml
-endef
-
 comma := ,
 empty :=
 space := $(empty) $(empty)
+equivalence_libs = [$(subst $(space),$(comma) ,$(foreach lib,$(realpath $(SLOW_LIBS) $(MACRO_LIBS)),'$(lib)'))]
+
+# Write the keys both steps share: budget
+define equivalence_common
+	  echo "verilog_design1_top: '$(design)'"; \
+	  echo "verilog_design2_top: '$(design)'"; \
+	  echo "liberty_files: $(equivalence_libs)"; \
+	  echo "clock: [clk_core, clk_fe]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(1)"; \
+	  echo "budget_rss_gb: $(EQUIV_MEMORY_GB)"
+endef
+
+# Write the RTL step's job into a folder
+# Where the reference holds x (findings x, undriven, full_case, parallel_case), an x of the
+# RTL lets any value pass.
+define write_rtl_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW)/synth/reference.findings; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "reset: {rst_core_n: 0, rst_fe_n: 0}"; \
+	  echo "reset_cycles: $(EQUIV_RESET_CYCLES)"; \
+	  echo "hints: ['in/stages']"; \
+	  $(call equivalence_common,$(EQUIV_RTL_BUDGET_S)); \
+	} > $(1)/job.yaml
+endef
+
+# Write the layout step's job into a folder
+define write_layout_job
+	{ echo "input_paths:"; \
+	  echo "  - 'in/synthesized.v'"; \
+	  echo "  - 'in/netlist.v'"; \
+	  echo "registers: paired"; \
+	  $(call equivalence_common,$(EQUIV_LAYOUT_BUDGET_S)); \
+	} > $(1)/job.yaml
+endef
+
+# Run the checker in a folder and print its verdict and time
+# The status is left in the folder's status file, so that a caller can judge it.
+define run_equivalence
+	cd $(1) && /usr/bin/time -f '%e' -o seconds.txt $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  echo $$? > $(1)/status; \
+	  grep -h 'Verdict:' run.log | sed 's/^.*Verdict: /$(2): /' | cut -c1-300 | grep . \
+	  || { tail -5 $(1)/run.log; echo "$(2): no verdict"; }; \
+	  echo "$(2): exit $$(cat $(1)/status), $$(tail -1 $(1)/seconds.txt) s"
+endef
 
 # Prove the last netlist equal to the RTL
-# The scan outputs leave the netlist copy as they left the reference; scan_en is held at 0.
-.PHONY: eqcheck
+# The scan outputs leave both netlists as they left the reference, and scan_en is held at 0.
+# The short layout step runs first, so that a fault of the layout shows within a minute.
+.PHONY: eqcheck test_eqcheck
 eqcheck: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(FLOW)/synth/reference.v $(FLOW)/synth/reference.v.boxes $(EQUIV_DIR)/in/
-	cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/in/stages
-	cp $(FLOW)/synth/equivalence.yaml $(EQUIV_DIR)/job.yaml
-	python3 tools/drop_port.py $(LAST_NETLIST) scan_out > $(EQUIV_DIR)/in/netlist.v
-	cd $(EQUIV_DIR) && /usr/bin/time -f '%e s' -o time.txt $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
-	  status=$$?; tail -5 run.log; cat time.txt; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status)"; exit 1; fi
+	@rm -rf $(EQUIV_DIR)/layout $(EQUIV_DIR)/rtl && mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/rtl/in
+	@echo "equivalence: $(FLOW)/synth/$(design).v against $(LAST_NETLIST)"
+	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
+	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out > $(EQUIV_DIR)/layout/in/netlist.v
+	@$(call write_layout_job,$(EQUIV_DIR)/layout)
+	@$(call run_equivalence,$(EQUIV_DIR)/layout,layout step)
+	@test "$$(cat $(EQUIV_DIR)/layout/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
+	@echo "equivalence: the RTL against $(FLOW)/synth/$(design).v"
+	@cp $(FLOW)/synth/reference.v $(FLOW)/synth/reference.v.boxes $(EQUIV_DIR)/rtl/in/
+	@cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/rtl/in/stages
+	@cp $(EQUIV_DIR)/layout/in/synthesized.v $(EQUIV_DIR)/rtl/in/netlist.v
+	@$(call write_rtl_job,$(EQUIV_DIR)/rtl)
+	@$(call run_equivalence,$(EQUIV_DIR)/rtl,RTL step)
+	@test "$$(cat $(EQUIV_DIR)/rtl/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
 	@echo "equivalence: proved"
+
+# Show that the layout step fails on a bad netlist
+# The copy of the last netlist has its first AND2 gate made an OR2. The checker must call
+# it not equivalent (exit 1), and any other end fails the target.
+EQUIV_BAD_DIR = $(EQUIV_DIR)/bad
+
+test_eqcheck: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
+	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
+	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_BAD_DIR)/in/synthesized.v
+	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out | python3 tools/break_netlist.py /dev/stdin \
+	  > $(EQUIV_BAD_DIR)/in/netlist.v
+	@$(call write_layout_job,$(EQUIV_BAD_DIR))
+	@$(call run_equivalence,$(EQUIV_BAD_DIR),bad layout)
+	@test "$$(cat $(EQUIV_BAD_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_DIR)/run.log \
+	  || { echo "equivalence: the bad netlist was not found unequal"; exit 1; }
+	@echo "equivalence: the bad netlist was found unequal, as it must be"
 
 # Layout
 # run_layout SCRIPT LOG THREADS
