@@ -33,7 +33,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: ci flow synth floorplan pdn scan place picture check_floorplan grade clean FORCE
+.PHONY: ci flow synth floorplan pdn scan place picture layout_picture check_floorplan grade clean FORCE
 
 flow: synth floorplan pdn scan place picture
 
@@ -135,6 +135,14 @@ $(FLOW)/place.png: $(FLOW)/place/place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# Picture of the routed layout
+layout_picture: $(FLOW)/final.png
+
+$(FLOW)/final.png: $(FLOW)/final/$(design).def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/final_picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/final_picture.log; exit 1; }
 
 # Floorplan and scan targets
 check_floorplan: $(FLOW)/place/place.def
@@ -277,7 +285,7 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 # the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
-  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim eqcheck
+  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim eqcheck test_eqcheck
 
 .PHONY: signoff
 signoff: final

@@ -70,6 +70,7 @@ run_check gatesim make gatesim
 run_check gatesim_test make test_gatesim
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
 run_check eqcheck make eqcheck
+run_check eqcheck_test make test_eqcheck
 
 echo "checks: $passed passed, $failed failed, $listed failed but listed in signoff/pending"
 if [ "$failed" -gt 0 ]; then

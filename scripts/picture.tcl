@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
