@@ -103,8 +103,10 @@ and the interface. A bench run is a run of the top-level testbench.
      - ``clk_core`` enters above a pin channel with its root buffer within
        20 um. Trunks and macro branches run down the channels with a repeater
        at least every 120 um.
-     - first clock tree run record, trunk layer report and worst clock
-       transition (not yet run)
+     - run record route-2: every one of the 1,016 nets that drive clock
+       buffers keeps to M6 and M7 outside pin access (``make
+       check_clock_trunks``), worst clock transition 39.1 ps at SS on
+       extracted wires
    * - 12
      - With ``grid_tready`` registered, the block sees a stall one cycle
        late and loads the next beat over one that the demodulator did not

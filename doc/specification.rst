@@ -1028,9 +1028,8 @@ described in the section Clocks and clock domains.
 Floorplan
 =========
 
-The floorplan figures below are planned values. The outline is sized again
-from the measured area of the scan-inserted netlist before the RTL freeze, and
-the regions with it.
+The floorplan figures below are planned values. The outline that the RTL
+freeze fixes, from the measured area, is given under RTL freeze below.
 
 Outline
 -------
@@ -1044,6 +1043,32 @@ six metric macros 16.72 x 42.0 um (702 um²), 65,180 um² together. With about
    area   = (13,600 + 65,180) / 0.62 = 127,060 um²
    width  = sqrt(127,060 / 1.3)      = 313 um
    height = 1.3 x 313                = 406 um
+
+RTL freeze
+----------
+
+The RTL is frozen at NUM_LANES = 19. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit. The freeze fixes the
+outline from the measured area of the synthesized netlist with its scan flops
+(build run of the floorplan stage, recorded in the run record route-2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Standard cells, synthesized
+     - 12,674.6 um²
+   * - Growth from the scan flop swap
+     - 2,115.8 um²
+   * - Macros (18 grid, 6 metric)
+     - 65,179.0 um²
+   * - Core at 62% starting utilization, 1.3 times as tall as wide
+     - 314.766 x 409.860 um, 129,010 um² (61.99% utilization after
+       snapping to the site and row grid)
+   * - Die, with 1.08 um from core to die edge
+     - 316.926 x 412.020 um, 130,580 um²
 
 Regions
 -------
