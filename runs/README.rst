@@ -40,7 +40,6 @@ count every instance of the database (taps and repair buffers included).
      - not run
      - 140,396
      - 65.9%
-
    * - place-2
      - 6d2af7e
      - placement
@@ -51,7 +50,6 @@ count every instance of the database (taps and repair buffers included).
      - not run
      - 127,887
      - 66.0%
-
    * - route-1
      - 13be6ba, c92d9b4 and edits in progress
      - detailed route
@@ -63,5 +61,17 @@ count every instance of the database (taps and repair buffers included).
      - not counted
      - not measured
 
+   * - route-2
+     - 9e2f706
+     - GDS
+     - +7.4
+     - 0
+     - +21.9 (SS), +10.3 (FF)
+     - 5 tracks over the reserve at global route, none short of tracks
+     - 0
+     - 139,585
+     - 66.6% after the clock tree
+
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
-``place-2.rst`` and ``route-1.rst``.
+``place-2.rst``, ``route-1.rst``, ``route-2.rst`` and ``signoff-1.rst``. The
+sign-off command writes its own figures to ``signoff.csv``.
