@@ -73,5 +73,6 @@ count every instance of the database (taps and repair buffers included).
      - 66.6% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
-``place-2.rst``, ``route-1.rst``, ``route-2.rst`` and ``signoff-1.rst``. The
+``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``signoff-1.rst`` and
+``pdn-trials.rst`` (two power grid trials judged only by ``signoff run --only``). The
 sign-off command writes its own figures to ``signoff.csv``.

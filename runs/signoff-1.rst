@@ -267,8 +267,9 @@ The M4 and M6 markers lie on the M3 ties (x = 100.98, 106.38, 111.78 um, 5.4 um
 apart), where pdngen's stack from M3 to M8 leaves a pad on each layer between
 as tall as the 1.6 um M8 strap. The M7 markers lie over the grid macros,
 where the stack from the macros' M4 pins to the 1.6 um M9 straps leaves M7
-pads as wide as the strap. Limiting both stacks to 2 x 2 cuts is the fix
-being tried (``add_pdn_connect -max_rows 2 -max_columns 2``).
+pads as wide as the strap. Limiting both stacks to 2 x 2 cuts
+(``add_pdn_connect -max_rows 2 -max_columns 2``) passed the DRC check in the
+trials of ``pdn-trials.rst``.
 
 IR drop
 =======
@@ -280,9 +281,9 @@ Sign-off fed each net over its 29 pin shapes on M9, with ideal supplies::
 
 Both worst points lie by the die's south and north edges, beside the grid
 macros, which draw 177.5 of the 210.5 mW through their M4 supply pins. The
-M3 ties stand 10.8 um apart for each net. Denser ties and more cuts into the
-macro pins are the next step; the 2 x 2 limit above works the other way, so
-the two must be judged together.
+M3 ties stand 10.8 um apart for each net. The 2 x 2 limit above raised the
+drop to 5.33%; with ties at half the pitch as well, VDD passed and VSS read
+2.68% (``pdn-trials.rst``).
 
 Not checked or estimated
 ========================
