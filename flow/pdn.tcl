@@ -13,14 +13,32 @@ set_voltage_domain -power VDD -ground VSS
 # The M1 and M2 rails run east to west, as M8 does, so thin M3 straps join them to the
 # M8 straps, and the M8 straps join the M9 straps above. Without M3, M8 crossed the rails
 # only where it lay right over them, and the rails between (PDN-0179) had no way up.
+# The M3 ties come every half pitch for each net, so that no rail runs more than 1.35 um to
+# a tie of its net.
 set width [setting pdn_strap_width]
 set pitch [setting pdn_strap_pitch]
 set offset [expr {$pitch / 4}]
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width [setting pdn_rail_width] -followpins
 add_pdn_stripe -grid core -layer M2 -width [setting pdn_rail_width] -followpins
-add_pdn_stripe -grid core -layer M3 -width [setting pdn_tie_width] -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M8 -width $width -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M3 -width [setting pdn_tie_width] -pitch [expr {$pitch / 2}] \
+    -offset [expr {$offset / 2}]
+
+# The M8 straps run in VDD-VSS pairs, the first pair at the south edge of the core and the
+# last at the north edge, so both nets have a strap beside the outermost rows. Spread evenly
+# at one pitch, one net's outermost strap lay 7.6 um in from the north edge and 8.1 um in
+# from the south edge, and the rows beyond it hung on the thin M3 ties alone.
+set core [ord::get_db_core]
+set core_height [expr {double([$core yMax] - [$core yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set margin [setting pdn_edge_margin]
+set gap [setting pdn_pair_gap]
+set span [expr {$core_height - 2 * $margin - 2 * $width - $gap}]
+set steps [expr {round($span / $pitch)}]
+set grid [setting pdn_strap_grid]
+set pair_pitch [expr {floor($span / $steps / $grid) * $grid}]
+figure m8_pair_pitch $pair_pitch
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pair_pitch \
+    -offset [expr {$margin + $width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset
 
 # Join the layers
@@ -28,7 +46,9 @@ add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset
 # M8 to M9), so every stack above M3 gets an explicit pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M8} -cut_pitch [setting pdn_cut_pitch]
+# The stacks from the ties to M8, and from the macro pins to M9, hold at most 2 x 2 cuts: the
+# pads they leave on M4 to M7 then stay within those layers' maximum widths.
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch [setting pdn_cut_pitch] -max_rows 2 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [setting pdn_cut_pitch]
 
 # Reach the macros
@@ -36,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [setting pdn_cut_pitch]
 # and the macro grid drops a via stack onto every stripe that a strap crosses.
 set macros "^([setting grid_macro]|[setting metric_macro])$"
 define_pdn_grid -name macros -macro -cells $macros -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [setting pdn_cut_pitch]
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [setting pdn_cut_pitch] -max_rows 2 -max_columns 2
 
 pdngen -failed_via_report $out/failed_vias.txt
 
