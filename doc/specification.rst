@@ -913,7 +913,12 @@ clk_core cycles (2.96 ns, under two clk_fe cycles).
 Both resets therefore have a minimum length of 16 clk_fe cycles (32.6 ns, 44
 clk_core cycles). That is 5 cycles more than the longer chain, the FE reset's, and gives one
 rule for both inputs. The testbench's reset_min run applies both resets at
-that length, alone and together.
+that length, alone and together. Before that, it raises ``scan_en`` for 6,533
+clk_core cycles (the subframe's longest search at any lane count, plus 400)
+while bank 0 is searched and bank 1 fills, so that every macro is accessed in
+shift. Both resets then follow together at the minimum length, and the outputs
+are judged again only once they have acted, so the state that the shift leaves
+is one more start state for the reset.
 
 
 Scan

@@ -24,6 +24,9 @@ module griffon_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int DRAIN_CYCLES = 2000;
   localparam int MID_PASS_CYCLES = 1800;
+  localparam int SHIFT_START_BEATS = 64;
+  localparam int SHIFT_MARGIN_CYCLES = 400;
+  localparam int SHIFT_SETTLE_CYCLES = 4;
 
   localparam logic [2:0] READY_ALWAYS = 3'd0;
   localparam logic [2:0] READY_RARE = 3'd1;
@@ -544,17 +547,22 @@ module griffon_tb;
     if (core) restart_expected();
   endtask
 
+  // Judge the outputs from here on
+  task automatic arm_checks();
+    outputs_armed = 1'b1;
+    monitors_enable = 1'b1;
+    compare_enable = 1'b1;
+    progress_cycle = core_cycle;
+  endtask
+
   // Power up with both resets
   // The resets start high and fall at 0.1 ns, ahead of the first clock edge, so that
   // the asynchronous clears see an edge.
   task automatic power_up(int fe_cycles);
     #0.1;
     pulse_reset(1'b1, 1'b1, fe_cycles);
-    outputs_armed = 1'b1;
-    monitors_enable = 1'b1;
-    compare_enable = 1'b1;
+    arm_checks();
     first_release_cycle = core_cycle;
-    progress_cycle = core_cycle;
     core_reset_cut = 1'b0;
   endtask
 
@@ -719,18 +727,60 @@ module griffon_tb;
     wait_outputs();
   endtask
 
+  // Raise scan_en over traffic, then reset both domains
+  // In the RTL scan_en opens every clock gate and keeps the macros idle, and in a
+  // netlist with chains it shifts them, so the outputs mean nothing from the window
+  // on. The checks are armed again once both resets have acted, as at power-up.
+  task automatic shift_then_reset(int window_cycles);
+    outputs_armed = 1'b0;
+    monitors_enable = 1'b0;
+    compare_enable = 1'b0;
+
+    // Hold scan_en high, changing it on falling clk_core edges
+    @(negedge clk_core);
+    scan_en = 1'b1;
+    $display("scan_en high at cycle %0d for %0d clk_core cycles", core_cycle, window_cycles);
+    repeat (window_cycles) @(negedge clk_core);
+    scan_en = 1'b0;
+    $display("scan_en low at cycle %0d", core_cycle);
+
+    // Apply both resets at their minimum length and drop the cut subframe
+    repeat (SHIFT_SETTLE_CYCLES) @(posedge clk_core);
+    #0.3;
+    pulse_reset(1'b1, 1'b1, RESET_MIN_FE_CYCLES);
+    arm_checks();
+    while (!(!driver_busy)) @(posedge clk_core);
+  endtask
+
   // Minimum-length resets swept across a beat
   task automatic run_reset_min();
     logic [31:0] junk [7];
     int extra;
     int header_at;
+    int window;
     for (int i = 0; i < 7; i++) junk[i] = 32'h0000_0003 + 32'(i);
     extra = put_config(0, 3'd0, 16, junk);
 
-    // Sweep a core reset, then both, across the last beat of a configuration after a minimum power-up reset
+    // Fill bank 1 with the subframe again while bank 0 is searched, after a minimum power-up reset
     load_case("smoke");
     header_at = subframe_end(0) - 8400;
     power_up(RESET_MIN_FE_CYCLES);
+    start_phase(0);
+    fork
+      begin
+        send_beats(0, stimulus_count);
+        send_beats(header_at, 8401);
+      end
+    join_none
+    while (!(phase_accepted >= stimulus_count + SHIFT_START_BEATS)) @(posedge clk_core);
+
+    // Shift over the whole search of bank 0, which reaches the NR metric store
+    window = 0;
+    for (int line = 1; line < TIMING_LINES; line++)
+      if (int'(subframe_timing[line]) > window) window = int'(subframe_timing[line]);
+    shift_then_reset(window + SHIFT_MARGIN_CYCLES);
+
+    // Sweep a core reset, then both, across the last beat of a configuration
     for (int k = 0; k < 3; k++) begin
       start_phase(0);
       fork
