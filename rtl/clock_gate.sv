@@ -18,4 +18,9 @@ module clock_gate (
 
   assign gclk = clk & enable_latched;
 
+  // Check the output edges
+  always @(posedge gclk) begin
+    rise_with_clock : assert (clk !== 1'b0) else $error("%m: gated clock rose while the clock was low");
+  end
+
 endmodule
