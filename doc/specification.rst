@@ -942,6 +942,11 @@ that went metastable in the capture cycle would then drive ``scan_out`` with
 no flop to settle it. ``scan_out`` is tied to zero in the RTL, and the chains
 are stitched in layout.
 
+Each macro wrapper holds the macro's chip enable low while ``scan_en`` is high,
+so shifting neither writes nor reads a macro. An assertion in the wrapper
+(``idle_in_shift``) fails any simulation in which the enable reaches the macro
+in shift.
+
 
 Clock gating
 ============
@@ -953,6 +958,10 @@ idle, as in the last pass of a range. Every gate's enable is forced on while
 its domain is in reset, so that the synchronous reset reaches every gated
 register. Every gate's test enable is ``scan_en``, so the gates are open during
 shift.
+
+An assertion in the gate wrapper (``rise_with_clock``) fails any simulation in
+which the gated clock rises while the clock is low, as it would from an
+inverted gate.
 
 
 Timing plan
