@@ -71,8 +71,18 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 139,585
      - 66.6% after the clock tree
+   * - route-3
+     - 48c892c
+     - GDS, signed off by signoff-2
+     - +9.5
+     - 0
+     - +26.3 (SS), +10.2 (FF)
+     - none at global route
+     - 0
+     - 142,416
+     - 66.5% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
-``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``signoff-1.rst`` and
-``pdn-trials.rst`` (two power grid trials judged only by ``signoff run --only``). The
+``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
+``signoff-2.rst`` and ``pdn-trials.rst`` (two power grid trials judged only by ``signoff run --only``). The
 sign-off command writes its own figures to ``signoff.csv``.
