@@ -78,3 +78,9 @@ macro_mw = { fakeram7_2048x39 = 4.0, fakeram_256x64 = 2.5 }
 [[goal]]
 figure = "bench_subframe_cycles"
 max = 168750
+
+# outline fixed at RTL freeze: die 316.926 x 412.020 um, 1.3 times as tall as wide, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 130500
+max = 130600
