@@ -101,8 +101,8 @@ endef
 # Prove the last netlist equal to the RTL
 # The scan outputs leave both netlists as they left the reference, and scan_en is held at 0.
 # The short layout step runs first, so that a fault of the layout shows within a minute.
-.PHONY: eqcheck test_eqcheck
-eqcheck: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
+.PHONY: equivalence test_equivalence
+equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@rm -rf $(EQUIV_DIR)/layout $(EQUIV_DIR)/rtl && mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/rtl/in
 	@echo "equivalence: $(FLOW)/synth/$(design).v against $(LAST_NETLIST)"
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
@@ -124,7 +124,7 @@ eqcheck: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 # it not equivalent (exit 1), and any other end fails the target.
 EQUIV_BAD_DIR = $(EQUIV_DIR)/bad
 
-test_eqcheck: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
+test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_BAD_DIR)/in/synthesized.v
 	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out | python3 tools/break_netlist.py /dev/stdin \
