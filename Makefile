@@ -285,7 +285,7 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 # the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
-  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim eqcheck test_eqcheck
+  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence
 
 .PHONY: signoff
 signoff: final

@@ -119,5 +119,5 @@ All passed on this layout: ``make check_floorplan`` (densities 0.550 band,
 0.239 north, 0.203 south, 0.013 west), ``check_routed``, ``check_clock_trunks``
 (0 of 1,014 clock-buffer nets below M6), ``check_slvt`` (16.13%),
 ``check_port_clocks``, ``gatesim`` (12 chains shifted, reset with no unknown
-control output) and ``eqcheck`` (both steps equivalent). Each one's bad-input
+control output) and ``equivalence`` (both steps equivalent). Each one's bad-input
 test failed as it must.

@@ -69,8 +69,8 @@ run_check port_clocks_test make test_port_clocks
 run_check gatesim make gatesim
 run_check gatesim_test make test_gatesim
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
-run_check eqcheck make eqcheck
-run_check eqcheck_test make test_eqcheck
+run_check equivalence make equivalence
+run_check equivalence_test make test_equivalence
 
 echo "checks: $passed passed, $failed failed, $listed failed but listed in signoff/pending"
 if [ "$failed" -gt 0 ]; then
