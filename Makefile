@@ -33,7 +33,7 @@ include tools/flow.mk
 include tools/sim.mk
 
 .DELETE_ON_ERROR:
-.PHONY: ci flow synth floorplan pdn scan place picture layout_picture check_floorplan grade clean FORCE
+.PHONY: ci flow synth floorplan pdn scan place picture layout_picture check_floorplan test_check_floorplan grade clean FORCE
 
 flow: synth floorplan pdn scan place picture
 
@@ -147,6 +147,23 @@ $(FLOW)/final.png: $(FLOW)/final/$(design).def scripts/picture.tcl
 # Floorplan and scan targets
 check_floorplan: $(FLOW)/place/place.def
 	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOW) --lef $(LEFS)
+
+# Widen the die by two sites, then move the starting utilization 0.6 points off; the check
+# must fail on each.
+FLOORPLAN_BAD = $(CHECKS)/floorplan_bad
+
+test_check_floorplan: $(FLOW)/place/place.def
+	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)/build/floorplan
+	awk '/^DIEAREA/ { $$7 += 108 } { print }' $< > $(FLOORPLAN_BAD)/outline.def
+	python3 scripts/check_floorplan.py --settings flow/settings --def $(FLOORPLAN_BAD)/outline.def --build $(FLOW) \
+	  --lef $(LEFS) > $(FLOORPLAN_BAD)/outline.txt; \
+	  test $$? -eq 1 && grep 'MISS die 317.034 x 412.020' $(FLOORPLAN_BAD)/outline.txt
+	ln -s $(realpath $(FLOW))/synth $(realpath $(FLOW))/place $(FLOORPLAN_BAD)/build/
+	sed 's/^start_utilization .*/start_utilization 0.6260/' $(FLOW)/floorplan/figures.txt \
+	  > $(FLOORPLAN_BAD)/build/floorplan/figures.txt
+	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOORPLAN_BAD)/build \
+	  --lef $(LEFS) > $(FLOORPLAN_BAD)/utilization.txt; \
+	  test $$? -eq 1 && grep 'MISS starting utilization 0.6260' $(FLOORPLAN_BAD)/utilization.txt
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/pdn $(FLOW)/scan $(FLOW)/place $(FLOW)/place.png \
@@ -284,7 +301,7 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 # sign-off command with every check. The command runs even when an own check fails, and
 # the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
+OWN_CHECKS = check_floorplan test_check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
   check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence
 
 .PHONY: signoff

@@ -1084,6 +1084,15 @@ outline from the measured area of the synthesized netlist with its scan flops
    * - Die, with 1.08 um from core to die edge
      - 316.926 x 412.020 um, 130,580 um²
 
+From the freeze on, the core and die are fixed figures, read by the floorplan
+stage from its settings (``floorplan_core``, ``floorplan_die``). The 1.3 aspect
+and the 1.08 um margin are checked against them, and the outline no longer
+follows the netlist. The starting utilization is a measured figure: the
+floorplan stage reports the cells after the scan swap plus the macros over the
+frozen core (``start_utilization``). The floorplan check fails when the die or
+core differs from the frozen one, or when the starting utilization lies more
+than half a point from 62%.
+
 Regions
 -------
 

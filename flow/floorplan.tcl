@@ -38,7 +38,7 @@ if {[llength $grid_macros] != 18 || [llength $metric_macros] != 6} {
 }
 
 # Measure the area
-# Each swapped flop grows by the area of its scan twin, so the outline is sized for the
+# Each swapped flop grows by the area of its scan twin, so the utilization counts the
 # scan-inserted netlist.
 set cell_area [area_of $cells]
 set growth [scan_growth]
@@ -47,30 +47,35 @@ foreach value [dict values $growth] {
     set scan_growth [expr {$scan_growth + $value}]
 }
 set macro_area [area_of [concat $grid_macros $metric_macros]]
-set needed [expr {($cell_area + $scan_growth + $macro_area) / [setting floorplan_utilization]}]
 figure cell_area_um2 [format %.1f $cell_area]
 figure scan_growth_um2 [format %.1f $scan_growth]
 figure macro_area_um2 [format %.1f $macro_area]
 
-# Size the outline
-# The die is aspect times as tall as wide, with the margin on every side of the core:
-# (w + 2m) aspect = h + 2m and w h = area.
+# Take the frozen outline
+# The RTL freeze fixed the die and core, so the outline no longer follows the netlist. The
+# die must stay aspect times as tall as wide with the margin on every side of the core.
 set aspect [setting floorplan_aspect]
 set margin [setting floorplan_core_margin]
-set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $needed)) / (2.0 * $aspect)}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round(($needed / $core_width) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign [setting floorplan_core] core_width core_height
+lassign [setting floorplan_die] die_width die_height
+if {abs($die_width - $core_width - 2 * $margin) > 1e-6 || abs($die_height - $core_height - 2 * $margin) > 1e-6} {
+    puts "Error: die $die_width x $die_height is not the core $core_width x $core_height with a $margin um margin"
+    exit 1
+}
+if {abs($die_height / $die_width - $aspect) > 0.005} {
+    puts "Error: die height over width [format %.4f [expr {$die_height / $die_width}]] is not $aspect"
+    exit 1
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
 figure die_um "[format %.3f $die_width] x [format %.3f $die_height]"
 figure core_um "[format %.3f $core_width] x [format %.3f $core_height]"
+
+# Measure the starting utilization
+# Cells after the scan swap and macros over the frozen core; the floorplan check holds it
+# to the planned figure.
 figure start_utilization [format %.4f [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
 set core_x0 $margin
@@ -170,6 +175,7 @@ figure channel_um [format %.3f [setting floorplan_channel]]
 set metric_master [[lindex $metric_macros 0] getMaster]
 set metric_width [microns [$metric_master getWidth]]
 set metric_height [microns [$metric_master getHeight]]
+set site_width 0.054
 set metric_x [expr {floor(($core_x1 - $metric_width) / $site_width) * $site_width}]
 set band_top [expr {$north_bottom - $halo}]
 set band_bottom [expr {$south_top + $halo}]

@@ -15,6 +15,7 @@ WEST_PORTS = re.compile(r"^(in_\w+|clk_fe)(\[\d+\])?$")
 EAST_PORTS = re.compile(r"^(grid_\w+|rpt_\w+)(\[\d+\])?$")
 NORTH_PORTS = re.compile(r"^(clk_core|rst_core_n|rst_fe_n|scan_en|scan_in|scan_out)(\[\d+\])?$")
 TRACE_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
+ROW_HEIGHT = 0.27
 
 
 class Check:
@@ -196,6 +197,16 @@ def read_end(component, masters, pin_prefix):
 def check_outline(check, design, settings, floorplan):
     print("outline")
     x0, y0, x1, y1 = design["die"]
+    die = (x1 - x0, y1 - y0)
+    frozen_die = tuple(float(value) for value in settings["floorplan_die"].split())
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip(die, frozen_die)),
+                 f"die {die[0]:.3f} x {die[1]:.3f} um (frozen {frozen_die[0]:.3f} x {frozen_die[1]:.3f})")
+    rows = design["rows"]
+    core = (max(row[2] for row in rows) - min(row[0] for row in rows),
+            max(row[1] for row in rows) + ROW_HEIGHT - min(row[1] for row in rows))
+    frozen_core = tuple(float(value) for value in settings["floorplan_core"].split())
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip(core, frozen_core)),
+                 f"core {core[0]:.3f} x {core[1]:.3f} um (frozen {frozen_core[0]:.3f} x {frozen_core[1]:.3f})")
     aspect = (y1 - y0) / (x1 - x0)
     target = float(settings["floorplan_aspect"])
     check.expect(abs(aspect - target) <= 0.005, f"height over width {aspect:.4f} (target {target})")

@@ -58,6 +58,7 @@ run_check model python3 -m model check
 run_check function signoff run signoff/griffon_csd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 run_check flow make flow final
 run_check floorplan make check_floorplan
+run_check floorplan_test make test_check_floorplan
 run_check routed make check_routed
 run_check routed_test make test_check_routed
 run_check clock_trunks make check_clock_trunks
