@@ -30,6 +30,8 @@ GROUP_OPEN = re.compile(r"^\s*(\w+)\s*\(\s*([^)]*?)\s*\)\s*\{")
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;?\s*(\\)?\s*$")
 LIMIT_VALUE = re.compile(r"(max_transition\s*:\s*)([^;\s]+)")
 STRING = re.compile(r'"[^"]*"')
+LIMIT_LINE = re.compile(r"^\s*(default_)?max_transition\s*:")
+HEADER_LINE = "/* Long-life grade"
 
 
 class LibertyError(Exception):
@@ -263,12 +265,50 @@ def process(job):
         write_lines(target, grade(stock_lines, stock))
     if not os.path.exists(target):
         raise LibertyError(f"{library}: no graded copy at {target}")
-    graded = survey(read_lines(target), target)
+    graded_lines = read_lines(target)
+    graded = survey(graded_lines, target)
     rows, faults = compare(stock, graded, library)
     kept = sum(1 for pin in stock["pins"]
                if pin["limit"] is not None and pin["limit"] * stock["scale"] <= target_ps(pin))
-    summary = {"unit": stock["unit"], "pins": len(stock["pins"]), "kept": kept}
+
+    # Audit the text line by line, so that no change escapes the table
+    changed, added, others = audit(stock_lines, graded_lines)
+    if others:
+        faults.append(f"{library}: lines differing from stock beside the limits: {len(others)}, first at graded "
+                      f"line {others[0][0]}: {others[0][1].strip()[:80]}")
+    if changed + added != len(rows):
+        faults.append(f"{library}: {changed} limit lines changed and {added} added, but {len(rows)} limits listed")
+    summary = {"unit": stock["unit"], "pins": len(stock["pins"]), "kept": kept,
+               "lines_changed": changed, "lines_added": added, "other_lines": len(others)}
     return library, rows, faults, time.monotonic() - started, summary
+
+
+def audit(stock_lines, graded_lines):
+    """Walk both texts: limit lines changed, limit lines added, and any other difference."""
+    changed = added = 0
+    others = []
+    stock_index = graded_index = 0
+    while stock_index < len(stock_lines) or graded_index < len(graded_lines):
+        before = stock_lines[stock_index] if stock_index < len(stock_lines) else None
+        after = graded_lines[graded_index] if graded_index < len(graded_lines) else None
+        if before == after:
+            stock_index += 1
+            graded_index += 1
+        elif after is not None and after.startswith(HEADER_LINE) and graded_index == 0:
+            graded_index += 1
+        elif before is not None and after is not None and LIMIT_LINE.match(before) and LIMIT_LINE.match(after):
+            changed += 1
+            stock_index += 1
+            graded_index += 1
+        elif after is not None and LIMIT_LINE.match(after):
+            added += 1
+            graded_index += 1
+        else:
+            # Step both sides past an edit; a deleted or inserted line shows as a run of these
+            others.append((graded_index + 1, after if after is not None else before))
+            stock_index += before is not None
+            graded_index += after is not None
+    return changed, added, others
 
 
 def table(header, rows):
@@ -288,7 +328,8 @@ def report(path, results, kit):
         total_changed += len(rows)
         values = sorted({(number(row[4]), number(row[5])) for row in rows})
         summary_rows.append((library, summary["unit"], summary["pins"], len(rows), tighter,
-                             summary["kept"], ", ".join(f"{old}->{new}" for old, new in values)))
+                             summary["kept"], summary["lines_changed"], summary["lines_added"],
+                             summary["other_lines"], ", ".join(f"{old}->{new}" for old, new in values)))
         for row in rows:
             change_rows.append((row[0], row[1], row[2], row[3], number(row[4]), number(row[5]), row[6],
                                 "yes" if row[7] else "NO"))
@@ -299,10 +340,14 @@ def report(path, results, kit):
              f"{number(CLOCK_LIMIT_PS)} ps on clock pins and gated clock outputs",
              "Pins without a limit of their own take the library default. "
              "Kept counts stock limits already at or below the grade.",
+             "The line audit walks the stock and graded text side by side: limit lines changed, limit lines "
+             "added, and other lines that differ, which must be none.",
              f"Libraries: {len(results)}, limits changed: {total_changed}, "
-             f"all tighter: {'yes' if all(row[7] == 'yes' for row in change_rows) else 'NO'}",
+             f"all tighter: {'yes' if all(row[7] == 'yes' for row in change_rows) else 'NO'}, "
+             f"other lines changed: {sum(row[8] for row in summary_rows)}",
              "", "Summary by library", ""]
-    lines += table(("library", "unit", "pins", "changed", "tighter", "kept", "stock->graded"), summary_rows)
+    lines += table(("library", "unit", "pins", "changed", "tighter", "kept", "lines_changed", "lines_added",
+                    "other_lines", "stock->graded"), summary_rows)
     lines += ["", "Every changed limit", ""]
     lines += table(("library", "cell", "pin", "kind", "stock", "graded", "unit", "tighter"), change_rows)
     with open(path, "w", encoding="utf-8") as handle:
