@@ -265,7 +265,7 @@ SLVT_DEF ?= $(FLOW)/final/$(design).def
 PORT_CLOCKS_DB ?= $(FLOW)/eco/eco.odb
 PORT_OFFSET_LIMIT_PS ?=
 
-.PHONY: check_slvt test_slvt check_port_clocks test_port_clocks
+.PHONY: check_slvt test_slvt check_port_clocks test_port_clocks repair_breakdown
 
 check_slvt: $(SLVT_DEF)
 	@mkdir -p $(CHECKS)
@@ -277,6 +277,16 @@ test_slvt:
 	python3 scripts/slvt_share.py --def tests/cases/slvt_share/good.def --lef $(LEFS)
 	python3 scripts/slvt_share.py --def tests/cases/slvt_share/bad.def --lef $(LEFS) > $(CHECKS)/slvt_bad.txt; \
 	  test $$? -eq 1 && grep '^slvt_share: FAIL, SLVT' $(CHECKS)/slvt_bad.txt
+
+# Break the routed layout's added cells down by step and net class
+# The power comes from a sign-off run's per-instance report, which must be of this layout:
+# the script fails on an added cell that the report lacks.
+BREAKDOWN_POWER ?= build/signoff/$(design)/power/instances.tsv
+
+repair_breakdown: $(FLOW)/route/route.def
+	@mkdir -p $(CHECKS)
+	python3 scripts/repair_breakdown.py --synth $(FLOW)/synth/$(design).v --units $(FLOW)/synth/units.tsv \
+	  --def $< --stages $(FLOW) --lef $(LEFS) --power $(BREAKDOWN_POWER) --table $(CHECKS)/repair_breakdown.tsv
 
 # Time the routed database at SS; PORT_OFFSET_LIMIT_PS replaces the bar for a tighter run.
 check_port_clocks: $(PORT_CLOCKS_DB)

@@ -300,3 +300,35 @@ proc report_extracted {prefix} {
     report_clock_skew -setup -digits 1 > $out/${prefix}skew.txt
     report_clock_skew -hold -digits 1 >> $out/${prefix}skew.txt
 }
+
+# Record the cells that a step adds
+# Every step's new instances go to the stage's added.tsv, and its counts to the figures,
+# so that the buffering of the layout can be broken down by the step that made it.
+proc record_step {step} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] [[$inst getMaster] getName]
+    }
+    if {![info exists ::step_names]} {
+        file delete $::out/added.tsv
+        set ::step_names $names
+        return
+    }
+    set handle [open $::out/added.tsv a]
+    set added 0
+    dict for {name master} $names {
+        if {![dict exists $::step_names $name]} {
+            puts $handle "$step\t[string map {\\ {}} $name]\t$master"
+            incr added
+        }
+    }
+    close $handle
+    set removed 0
+    foreach name [dict keys $::step_names] {
+        if {![dict exists $names $name]} {
+            incr removed
+        }
+    }
+    figure step_$step "added $added, removed $removed, instances [dict size $names]"
+    set ::step_names $names
+}

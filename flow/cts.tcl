@@ -7,6 +7,7 @@ read_corners
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use [setting dont_use]
+record_step start
 
 # Estimate clock wires on M5
 # The platform's clock value (51 ohm/um) is far above that of the upper layers that the
@@ -41,6 +42,7 @@ set tree_cells [lmap size {6f 8 12f 16f 24} {string cat BUFx$size $library_suffi
 set branch_cell BUFx12f$library_suffix
 clock_tree_synthesis -root_buf BUFx16f$library_suffix -buf_list $tree_cells \
     -max_slew 45 -max_skew 40 -distance_between_buffers 100
+record_step clock_tree
 
 # Time with the built tree
 # Reading the constraints again propagates the clocks and moves the port budgets to the
@@ -449,6 +451,7 @@ foreach pins $groups {
 }
 
 # Legalize the tree
+record_step macro_branches
 detailed_placement
 estimate_parasitics -placement
 
@@ -464,6 +467,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+record_step scan_enable
 read_constraints
 set pending [list [[$block findBTerm scan_en] getNet]]
 set kept 0
@@ -485,6 +489,7 @@ estimate_parasitics -placement
 # Repair slew, load and fanout
 # The tree builder upsizes clock gates, whose enable drivers then see far more load.
 repair_design
+record_step repair_design
 detailed_placement
 estimate_parasitics -placement
 
@@ -492,7 +497,9 @@ estimate_parasitics -placement
 # Hold is repaired at SS and FF together, with 10 ps in hand for what routing changes.
 set hold_margin 10
 repair_timing -setup
+record_step repair_setup
 repair_timing -hold -hold_margin $hold_margin
+record_step repair_hold
 detailed_placement
 global_connect
 estimate_parasitics -placement

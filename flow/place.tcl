@@ -6,9 +6,11 @@ read_stage
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use [setting dont_use]
+record_step start
 
 # Place globally
 global_placement -timing_driven -density [setting place_density] -random_seed [setting place_seed]
+record_step global_placement
 
 # Find the clock of a pin
 # The clock net is followed back through clock gates, buffers and inverters to its port.
@@ -197,11 +199,13 @@ detailed_placement
 # needed to give it a buffer tree.
 estimate_parasitics -placement
 repair_design -case_ports
+record_step repair_design
 detailed_placement
 
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup
+record_step repair_setup
 detailed_placement
 improve_placement
 

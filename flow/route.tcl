@@ -15,6 +15,7 @@ foreach clock [all_clocks] {
 
 set block [ord::get_db_block]
 set_dont_use [setting dont_use]
+record_step start
 
 # Set the routing layers
 source $::env(FLOW_LAYOUT_HOOKS)
@@ -41,8 +42,11 @@ report_wire_length -summary -global_route
 set hold_margin 10
 global_route -start_incremental
 repair_design -slew_margin 10
+record_step repair_design
 repair_timing -setup
+record_step repair_setup
 repair_timing -hold -hold_margin $hold_margin
+record_step repair_hold
 detailed_placement
 global_route -end_incremental
 global_connect
