@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Liberty view of griffon_csd from the layout tool's timing model"""
+
+import argparse
+import re
+import sys
+
+EARLY_MARK = "Early times stand in the groups with an sdf_cond"
+CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold"}
+LAUNCHES = ("rising_edge", "falling_edge")
+LATENCIES = {"min_clock_tree_path": "early", "max_clock_tree_path": "late"}
+
+
+def read_uncertainty(path):
+    found = {}
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"\s*set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\w+)\]", line)
+            if match:
+                found[(match.group(3), match.group(1))] = float(match.group(2))
+    return found
+
+
+def read_cell_derates(path):
+    """Design-wide cell derates, those without an object."""
+    found = {}
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"\s*set_timing_derate -cell_delay -(early|late) ([\d.]+)\s*$", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+    return found
+
+
+def read_die_area(lef):
+    with open(lef, encoding="utf-8") as handle:
+        size = re.search(r"\n  SIZE ([\d.]+) BY ([\d.]+) ;", handle.read())
+    return float(size.group(1)) * float(size.group(2))
+
+
+def number(value):
+    return f"{value:.4f}".rstrip("0").rstrip(".")
+
+
+def change_values(lines, tables, change):
+    """Apply change to every value of the named tables in a timing group."""
+    out = []
+    table = None
+    in_values = False
+    for line in lines:
+        opened = re.match(r"\s*(\w+)\s*\(", line)
+        if opened and not in_values and opened.group(1) not in ("values", "index_1", "index_2", "index_3"):
+            table = opened.group(1)
+        if table in tables and re.match(r"\s*values\s*\(", line):
+            in_values = True
+        if in_values:
+            line = re.sub(r'"([^"]*)"',
+                          lambda found: '"' + ",".join(number(change(float(value))) for value in found.group(1).split(",")) + '"',
+                          line)
+            if ");" in line:
+                in_values = False
+        out.append(line)
+    return out
+
+
+def adjust_group(lines, uncertainty, derates, counts):
+    text = "\n".join(lines)
+    kind = re.search(r"timing_type : (\w+);", text)
+    related = re.search(r'related_pin : "([^"]+)";', text)
+    kind = kind.group(1) if kind else ""
+    if kind in CHECKS:
+        margin = uncertainty[(related.group(1), CHECKS[kind])]
+        counts[kind] = counts.get(kind, 0) + 1
+        return change_values(lines, ("rise_constraint", "fall_constraint"), lambda value: value + margin)
+    if kind in LAUNCHES:
+        factor = derates["early" if "sdf_cond" in text else "late"]
+        counts[kind] = counts.get(kind, 0) + 1
+        return change_values(lines, ("cell_rise", "cell_fall"), lambda value: value * factor)
+    if kind in LATENCIES:
+        factor = derates[LATENCIES[kind]]
+        counts[kind] = counts.get(kind, 0) + 1
+        return change_values(lines, ("cell_rise", "cell_fall"), lambda value: value * factor)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--model", required=True, help="timing model written by the layout tool")
+    parser.add_argument("--clocks", required=True, help="SDC file with the clock uncertainty")
+    parser.add_argument("--derates", required=True, help="SDC file with the derates")
+    parser.add_argument("--lef", required=True, help="LEF view, for the die area")
+    parser.add_argument("--leakage-w", type=float, required=True, help="leakage of the block in W")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.model, encoding="utf-8") as handle:
+        lines = handle.read().splitlines()
+    if not any(EARLY_MARK in line for line in lines[:10]):
+        print("handoff_liberty: FAIL, the model does not say which groups hold the early times")
+        return 1
+    uncertainty = read_uncertainty(arguments.clocks)
+    derates = read_cell_derates(arguments.derates)
+    if set(derates) != {"early", "late"} or not uncertainty:
+        print("handoff_liberty: FAIL, no design-wide cell derates or clock uncertainty in the constraints")
+        return 1
+
+    # Bring the model to sign-off's terms
+    # The writer leaves the clock uncertainty out of the checks, so each clock's setup and hold
+    # uncertainty is added to its setup and hold tables. It also leaves the derates off the
+    # clock-to-output and clock tree arcs, though it derates the checks, so these take the
+    # design-wide cell derate (early arcs 0.95, late 1.1235). The late factor is slightly high
+    # on the wires, whose late derate is 1.05.
+    out = []
+    group = None
+    depth = 0
+    counts = {}
+    for line in lines:
+        if group is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            group = []
+            depth = 0
+        if group is None:
+            out.append(line)
+            continue
+        group.append(line)
+        depth += line.count("{") - line.count("}")
+        if depth == 0:
+            out.extend(adjust_group(group, uncertainty, derates, counts))
+            group = None
+
+    # Give the die as the area and add the leakage
+    # The writer's area is the sum of the cells (macros included); the block takes its whole die.
+    text = "\n".join(out) + "\n"
+    area = read_die_area(arguments.lef)
+    leakage_pw = arguments.leakage_w * 1e12
+    text, replaced = re.subn(r"(\n    area : )[\d.]+;",
+                             lambda found: f"{found.group(1)}{area:.3f};\n    cell_leakage_power : {leakage_pw:.1f};",
+                             text, count=1)
+    if not replaced or "leakage_power_unit : 1pW;" not in text:
+        print("handoff_liberty: FAIL, no cell area or no leakage unit of 1 pW in the model")
+        return 1
+    with open(arguments.output, "w", encoding="utf-8") as handle:
+        handle.write(text)
+    print(f"handoff_liberty: wrote {arguments.output}, area {area:.1f} um2, leakage {arguments.leakage_w * 1e3:.3f} mW, "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
