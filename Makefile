@@ -265,7 +265,7 @@ SLVT_DEF ?= $(FLOW)/final/$(design).def
 PORT_CLOCKS_DB ?= $(FLOW)/eco/eco.odb
 PORT_OFFSET_LIMIT_PS ?=
 
-.PHONY: check_slvt test_slvt check_port_clocks test_port_clocks repair_breakdown
+.PHONY: check_slvt test_slvt check_port_clocks test_port_clocks repair_breakdown report_scan_enable test_grade
 
 check_slvt: $(SLVT_DEF)
 	@mkdir -p $(CHECKS)
@@ -277,6 +277,27 @@ test_slvt:
 	python3 scripts/slvt_share.py --def tests/cases/slvt_share/good.def --lef $(LEFS)
 	python3 scripts/slvt_share.py --def tests/cases/slvt_share/bad.def --lef $(LEFS) > $(CHECKS)/slvt_bad.txt; \
 	  test $$? -eq 1 && grep '^slvt_share: FAIL, SLVT' $(CHECKS)/slvt_bad.txt
+
+# Time scan_en at SS in shift mode, which the case analysis of both modes leaves untimed
+report_scan_enable: $(PORT_CLOCKS_DB)
+	@mkdir -p $(CHECKS)/scan_enable
+	@$(layout_env) FLOW_SDC=constraints/shift.sdc FLOW_IN=$< FLOW_OUT=$(CHECKS)/scan_enable \
+	  $(call run_layout,scripts/scan_enable.tcl,$(CHECKS)/scan_enable/scan_enable.log,$(check_threads))
+
+# Loosen one clock-pin limit and change one capacitance in a copy of a graded library; the
+# grade check must fail on each.
+GRADE_BAD = $(CHECKS)/grade_bad
+GRADE_BAD_LIB = asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+test_grade: $(SLOW_LIBS) $(MACRO_LIBS)
+	@rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)/lib
+	@for lib in $(realpath $(wildcard $(GRADE_LIB)/*)); do ln -s $$lib $(GRADE_BAD)/lib/; done
+	@rm $(GRADE_BAD)/lib/$(GRADE_BAD_LIB)
+	sed -e '0,/max_transition : 45;/s//max_transition : 60;/' -e '0,/capacitance : 0.527811;/s//capacitance : 0.400000;/' \
+	  $(GRADE_LIB)/$(GRADE_BAD_LIB) > $(GRADE_BAD)/lib/$(GRADE_BAD_LIB)
+	python3 flow/grade.py --check --jobs 4 --out $(GRADE_BAD) > $(GRADE_BAD)/check.txt 2>&1; \
+	  test $$? -eq 1 && grep 'limit 60 ps is above 45 ps' $(GRADE_BAD)/check.txt \
+	  && grep 'lines differing from stock beside the limits: 1,' $(GRADE_BAD)/check.txt
 
 # Break the routed layout's added cells down by step and net class
 # The power comes from a sign-off run's per-instance report, which must be of this layout:
@@ -311,7 +332,7 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 # sign-off command with every check. The command runs even when an own check fails, and
 # the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
-OWN_CHECKS = check_floorplan test_check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
+OWN_CHECKS = test_grade check_floorplan test_check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
   check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence
 
 .PHONY: signoff
@@ -325,3 +346,7 @@ signoff: final
 # The checks that every landing must pass, through placement, as the README says.
 ci:
 	scripts/ci.sh
+
+# Hand-off views
+.PHONY: handoff test_handoff clean_handoff
+include tools/handoff.mk

@@ -81,7 +81,7 @@ fails the check with exit 1::
    grade: FAIL asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: DFFASRHQNx1_ASAP7_75t_R/CLK limit 60 ps is above 45 ps
    grade: FAIL asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib: lines differing from stock beside the limits: 1, first at graded line 1766: capacitance : 0.400000;
 
-The Makefile has no target for this test yet, so it is not part of CI.
+``make test_grade`` runs this test; it is one of the own checks of ``make signoff`` and runs in CI.
 
 To refresh the report, run ``make grade`` (which rewrites the libraries, with
 the same bytes) or ``python3 flow/grade.py --check``.

@@ -57,6 +57,7 @@ run_check documents check_documents
 run_check model python3 -m model check
 run_check function signoff run signoff/griffon_csd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 run_check flow make flow final
+run_check grade_test make test_grade
 run_check floorplan make check_floorplan
 run_check floorplan_test make test_check_floorplan
 run_check routed make check_routed
