@@ -22,7 +22,7 @@ module griffon_tb;
   localparam int VALID_LOW_CORE_EDGE = 2;
   localparam int WATCHDOG_MOST = 200000;
   localparam int ERROR_LIMIT = 40;
-  localparam int DRAIN_CYCLES = 2000;
+  localparam int DRAIN_CYCLES = 200;
   localparam int MID_PASS_CYCLES = 1800;
   localparam int SHIFT_START_BEATS = 64;
   localparam int SHIFT_MARGIN_CYCLES = 400;
@@ -183,6 +183,10 @@ module griffon_tb;
   logic     verdict_printed;
 
   // Driver state
+  logic        staged_valid;
+  logic [63:0] staged_data;
+  logic        staged_last;
+  int          fe_falls;
   logic     driver_in_packet;
   logic     driver_busy;
   logic     core_reset_cut;
@@ -246,9 +250,20 @@ module griffon_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    staged_valid = 1'b0;
+    staged_data = '0;
+    staged_last = 1'b0;
+    fe_falls = 0;
     fork
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
-      forever #(fe_period_ns / 2.0) clk_fe = ~clk_fe;
+      forever begin
+        #(fe_period_ns / 2.0) clk_fe = 1'b1;
+        #(fe_period_ns / 2.0) clk_fe = 1'b0;
+        in_tvalid = staged_valid;
+        in_tdata = staged_data;
+        in_tlast = staged_last;
+        fe_falls = fe_falls + 1;
+      end
     join_none
   end
 
@@ -465,6 +480,16 @@ module griffon_tb;
                           report_index, report_count));
   end
 
+  // Wait for the staged input signals to go out
+  // The clk_fe process applies them on its falling edge, and the wait ends on the
+  // rising edge after that. The bench waits on no falling edge, because any such wait
+  // costs one more evaluation pass in Verilator at every falling edge of that clock.
+  task automatic wait_staged();
+    int falls;
+    falls = fe_falls;
+    while (fe_falls == falls) @(posedge clk_fe);
+  endtask
+
   // Drive a range of input beats
   task automatic send_beats(int first, int count);
     int index;
@@ -479,19 +504,18 @@ module griffon_tb;
 
       // Insert an idle cycle now and then
       if (gap_rate > 0 && draw(gap_rate) == 0) begin
-        @(negedge clk_fe);
-        in_tvalid = 1'b0;
+        staged_valid = 1'b0;
+        wait_staged();
       end
 
       // Present the beat until it is taken
-      @(negedge clk_fe);
-      in_tvalid = 1'b1;
-      in_tdata = stimulus[index][63:0];
-      in_tlast = stimulus[index][64];
+      staged_valid = 1'b1;
+      staged_data = stimulus[index][63:0];
+      staged_last = stimulus[index][64];
+      wait_staged();
       accepted = 1'b0;
       withdrawn = 1'b0;
-      while (!accepted && !withdrawn) begin
-        @(posedge clk_fe);
+      forever begin
         if (in_tready === 1'b1) begin
           accepted = 1'b1;
         end else if (fe_reset_cut && driver_in_packet) begin
@@ -499,6 +523,8 @@ module griffon_tb;
         end else if (core_reset_cut && !driver_in_packet) begin
           withdrawn = 1'b1;
         end
+        if (accepted || withdrawn) break;
+        @(posedge clk_fe);
       end
 
       if (accepted) begin
@@ -515,16 +541,16 @@ module griffon_tb;
         index = index + 1;
         driver_in_packet = 1'b0;
         fe_reset_cut = 1'b0;
-        @(negedge clk_fe);
-        in_tvalid = 1'b0;
+        staged_valid = 1'b0;
+        wait_staged();
       end else begin
-        @(negedge clk_fe);
-        in_tvalid = 1'b0;
+        staged_valid = 1'b0;
+        wait_staged();
       end
     end
 
-    @(negedge clk_fe);
-    in_tvalid = 1'b0;
+    staged_valid = 1'b0;
+    wait_staged();
     driver_busy = 1'b0;
   endtask
 
@@ -567,6 +593,9 @@ module griffon_tb;
   endtask
 
   // Wait until every expected beat of the phase is out
+  // A stray beat would follow the last one from the skid or report buffer within a few
+  // dozen cycles, so the drain is kept short. A spurious search takes thousands of cycles,
+  // longer than any drain, and shows in the next phase or in the watchdog instead.
   task automatic wait_outputs();
     while (!(!driver_busy && grid_index >= grid_total() && report_index >= report_total())) @(posedge clk_core);
     repeat (DRAIN_CYCLES) @(posedge clk_core);
@@ -719,10 +748,14 @@ module griffon_tb;
     #0.4;
     pulse_reset(1'b0, 1'b1, 20);
     while (!(!driver_busy)) @(posedge clk_core);
-    wait_outputs();
 
     // Send the subframe alone, which a committed junk configuration would change
-    start_phase(int'(case_parameters[5]));
+    // It fills the free bank while the first subframe is still searched or drained, so
+    // the phase expects the case's outputs twice. Smoke drops nothing, so both copies
+    // take the same drop count.
+    if (case_parameters[5] != 0) abort_run("fe_reset needs a case without drops");
+    case_repeats = 2;
+    $display("subframe of case %s sent again at cycle %0d", case_name, core_cycle);
     send_beats(header_at, 8401);
     wait_outputs();
   endtask
@@ -736,11 +769,13 @@ module griffon_tb;
     monitors_enable = 1'b0;
     compare_enable = 1'b0;
 
-    // Hold scan_en high, changing it on falling clk_core edges
-    @(negedge clk_core);
+    // Hold scan_en high, changing it a quarter cycle after rising clk_core edges
+    @(posedge clk_core);
+    #(core_period_ns / 4.0);
     scan_en = 1'b1;
     $display("scan_en high at cycle %0d for %0d clk_core cycles", core_cycle, window_cycles);
-    repeat (window_cycles) @(negedge clk_core);
+    repeat (window_cycles) @(posedge clk_core);
+    #(core_period_ns / 4.0);
     scan_en = 1'b0;
     $display("scan_en low at cycle %0d", core_cycle);
 

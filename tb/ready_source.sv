@@ -62,9 +62,14 @@ module ready_source (
     end
   end
 
-  // Choose ready for the next edge
-  always @(negedge clk) begin
+  // Choose ready for the edge after this one
+  // The choice takes effect by nonblocking assignment at the rising edge, so a pattern
+  // reaches the stream one cycle later than a choice at the falling edge would. Any
+  // wait on a falling edge costs Verilator one more evaluation pass at every falling
+  // edge of that clock, which is why the bench waits on none.
+  always @(posedge clk) begin
     logic [2:0] active;
+    logic       value;
 
     if (!started) begin
       state = seed ^ 32'h9E37_79B9;
@@ -89,15 +94,15 @@ module ready_source (
     end
 
     case (active)
-      ALWAYS: ready_value = 1'b1;
+      ALWAYS: value = 1'b1;
 
       RARE: begin
         if (stall_left == 0 && draw(128) == 0) stall_left = 1 + draw(8);
-        ready_value = (stall_left == 0);
+        value = (stall_left == 0);
         if (stall_left > 0) stall_left = stall_left - 1;
       end
 
-      RANDOM: ready_value = draw(2) == 0;
+      RANDOM: value = draw(2) == 0;
 
       BURSTS: begin
         if (run_left == 0 && stall_left == 0) begin
@@ -105,22 +110,23 @@ module ready_source (
           stall_left = (draw(16) == 0) ? 200 + draw(1800) : 1 + draw(16);
         end
         if (run_left > 0) begin
-          ready_value = 1'b1;
+          value = 1'b1;
           run_left = run_left - 1;
         end else begin
-          ready_value = 1'b0;
+          value = 1'b0;
           stall_left = stall_left - 1;
         end
       end
 
-      default: ready_value = draw(16) != 0;
+      default: value = draw(16) != 0;
     endcase
 
     // Stall at random inside the first eight cycles of a packet
     if (start_window > 0) begin
-      ready_value = draw(2) == 0;
+      value = draw(2) == 0;
       start_window = start_window - 1;
     end
+    ready_value <= value;
   end
 
 endmodule
