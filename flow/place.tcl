@@ -9,7 +9,11 @@ set_dont_use [setting dont_use]
 record_step start
 
 # Place globally
-global_placement -timing_driven -density [setting place_density] -random_seed [setting place_seed]
+# Timing weights the nets, but the placer's own repair passes are not kept. Kept, they
+# added 47,575 buffers that setup repair partly took out again (12,940), and the routed
+# layout had 3,490 more cells and 7% more wire for 1.5 ps less setup slack.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density [setting place_density] \
+    -random_seed [setting place_seed]
 record_step global_placement
 
 # Find the clock of a pin
