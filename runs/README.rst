@@ -81,8 +81,41 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 142,416
      - 66.5% after the clock tree
+   * - repair-1a
+     - 8323c05 (trial before it)
+     - detailed route
+     - +11.0
+     - 0
+     - +24.4 (SS), +8.7 (FF)
+     - none at global route
+     - 0
+     - 138,926
+     - 66.6% after the clock tree
+   * - repair-1b (rejected)
+     - trial on 9088587
+     - detailed route
+     - +5.7
+     - 0
+     - +22.6 (SS), +10.0 (FF)
+     - 2 tracks at global route
+     - 0
+     - 138,330
+     - 66.6% after the clock tree
+   * - repair-1c (rejected)
+     - trial on 9088587
+     - detailed route
+     - +10.8
+     - 0
+     - +19.3 (SS), +6.7 (FF)
+     - 1 track at global route
+     - 0
+     - 138,712
+     - 66.6% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
-``signoff-2.rst`` and ``pdn-trials.rst`` (two power grid trials judged only by ``signoff run --only``). The
-sign-off command writes its own figures to ``signoff.csv``.
+``signoff-2.rst``, ``pdn-trials.rst`` (two power grid trials judged only by
+``signoff run --only``), ``repair-1.rst`` (where the repair buffers go, and
+three trials), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
+views), ``grade.rst`` (grade report) and ``clock-trunks.rst`` (clock trunk
+layers). The sign-off command writes its own figures to ``signoff.csv``.
