@@ -1,6 +1,6 @@
-=====================================
-clock-trunks: clock layers of route-3
-=====================================
+==============================================
+clock-trunks: clock layers of the final route
+==============================================
 
 Every net that drives clock buffers must keep to M6 and M7, apart from at
 most 10 um of wire below M6 outside pin access (the specification, section
@@ -8,40 +8,49 @@ Clock structure). ``make check_clock_trunks`` judges this on the routed DEF
 with ``scripts/clock_trunks.py``. Wire within 2 um of a pin's cell counts as
 pin access.
 
-The report below is that script, unchanged since commit 87432d0, run on
-2026-12-23 on the final DEF of route-3 (commit 48c892c). The make target reads
-the DEF of the ECO stage instead, and the two DEFs of route-3 are the same byte
-for byte. The run took 19 s.
+The report below is that script, unchanged since commit 87432d0, run by
+the own checks of ``make signoff`` on 2026-12-23, on the layout of sign-off run
+signoff-3 (commit 8323c05, built from a clean checkout), beside the same
+figures of route-3 (commit 48c892c), the layout of signoff-2. The make target
+reads the DEF of the ECO stage, which is the same as the final DEF byte for
+byte. The route-3 run took 19 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - signoff-3 layout
      - route-3
    * - nets that drive clock buffers
+     - 1,021
      - 1,014
    * - nets over 10 um below M6 outside pin access
      - 0
+     - 0
    * - worst wire below M6 outside pin access
      - 0.00 um
+     - 0.00 um
    * - most wire below M6 on one net, pin access included
+     - 0.80 um (``clknet_1_0__f_g_unit_1__u_unit__0972_``, 50.8 um long)
      - 1.01 um (``clknet_4_0_0_clk_core``, 113.0 um long)
    * - wire on M6 and M7, all nets
+     - 16,129.0 um and 14,328.2 um
      - 17,421.6 um and 16,963.8 um
    * - wire on M2 to M5, all nets
+     - 163.5 um, all of it pin access
      - 159.8 um, all of it pin access
 
-The report ended::
+The report of the signoff-3 layout ended::
 
-   clock_trunks: 1014 nets drive clock buffers, 0 over 10 um below M6 outside pin access (worst 0.00 um, pin access 2 um around each pin's cell)
+   clock_trunks: 1021 nets drive clock buffers, 0 over 10 um below M6 outside pin access (worst 0.00 um, pin access 2 um around each pin's cell)
    clock_trunks: PASS
 
 Three rows of its table, the nets with the most wire below M6 (lengths in um)::
 
-   net                                buffers  M1    M2    M3    M4    M5    M6     M7     M8    M9    Pad   total   below_M6_outside_pin_access  verdict
-   clknet_4_0_0_clk_core              5        0.00  0.34  0.59  0.02  0.06  77.28  34.75  0.00  0.00  0.00  113.04  0.00                         ok
-   clknet_0_g_lane_5__u_lane__0592_   5        0.00  0.18  0.38  0.07  0.08  98.83  7.36   0.00  0.00  0.00  106.91  0.00                         ok
-   clknet_leaf_8_clk_core             1        0.00  0.04  0.23  0.11  0.26  42.69  35.90  0.00  0.00  0.00  79.23   0.00                         ok
+   net                                    buffers  M1    M2    M3    M4    M5    M6     M7     M8    M9    Pad   total   below_M6_outside_pin_access  verdict
+   clknet_1_0__f_g_unit_1__u_unit__0972_  6        0.00  0.47  0.19  0.04  0.10  29.38  20.61  0.00  0.00  0.00  50.78   0.00                         ok
+   clknet_leaf_15_clk_core                2        0.00  0.13  0.10  0.05  0.32  29.19  21.82  0.00  0.00  0.00  51.61   0.00                         ok
+   clknet_0_g_lane_2__u_lane__0594_       9        0.00  0.20  0.08  0.13  0.12  80.74  19.97  0.00  0.00  0.00  101.24  0.00                         ok
 
 ``make test_clock_trunks`` failed the bad case as it must, a trunk of 48 um on
 M4::
@@ -52,6 +61,5 @@ M4::
    clock_trunks: FAIL
 
 The report judges layers only. Repeater distance and clock transition are
-figures of the flow's own stages and were not checked here. The layout will be
-rebuilt for signoff-3, and ``make check_clock_trunks`` then refreshes the
-report in ``build/flow/eco/clock_trunks.tsv``.
+figures of the flow's own stages and were not checked here. ``make
+check_clock_trunks`` refreshes the report in ``build/flow/eco/clock_trunks.tsv``.
