@@ -73,18 +73,20 @@ $(HANDOFF)/$(design)_%.sdc: $(HANDOFF_WORK)/pins_%/reference_pins.tsv $(CONSTRAI
 	python3 scripts/handoff_sdc.py view --mode $* --reference-pins $< --output $@
 
 # Timing models, one session a corner
-$(HANDOFF_WORK)/model_%/raw.lib: $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef $(HANDOFF_WORK)/sdc_model/func.sdc \
-  flow/handoff_model.tcl
+handoff_hooks = tools/handoff_hooks.tcl
+
+$(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv &: $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef \
+  $(HANDOFF_WORK)/sdc_model/func.sdc flow/handoff_model.tcl $(handoff_hooks)
 	@mkdir -p $(@D)
 	@$(layout_env) FLOW_IN=$< FLOW_LIBS='$(call corner_libs,$*)' FLOW_SDC=$(HANDOFF_WORK)/sdc_model/func.sdc \
-	  HANDOFF_SPEF=$(HANDOFF)/$(design).spef HANDOFF_CORNER=$* \
+	  FLOW_LAYOUT_HOOKS=$(handoff_hooks) HANDOFF_SPEF=$(HANDOFF)/$(design).spef HANDOFF_CORNER=$* \
 	  $(call run_layout,flow/handoff_model.tcl,$(@D)/model.log,$(handoff_threads)) > /dev/null \
 	  || { tail -20 $(@D)/model.log; exit 1; }
 
-$(HANDOFF)/$(design)_%.lib: $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF)/$(design).lef scripts/handoff_liberty.py \
-  constraints/clocks.sdc constraints/derates.sdc
-	python3 scripts/handoff_liberty.py --model $< --clocks constraints/clocks.sdc --derates constraints/derates.sdc \
-	  --lef $(HANDOFF)/$(design).lef --leakage-w $$(awk '$$1 == "leakage_w" {print $$2}' $(<D)/figures.txt) --output $@
+$(HANDOFF)/$(design)_%.lib: $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv $(HANDOFF)/$(design).lef \
+  scripts/handoff_liberty.py constraints/clocks.sdc constraints/derates.sdc
+	python3 scripts/handoff_liberty.py --model $< --arrivals $(<D)/arrivals.tsv --clocks constraints/clocks.sdc \
+	  --derates constraints/derates.sdc --lef $(HANDOFF)/$(design).lef --leakage-w $$(awk '$$1 == "leakage_w" {print $$2}' $(<D)/figures.txt) --output $@
 
 # Read the views back
 $(HANDOFF_WORK)/check_layout.log: $(HANDOFF)/$(design).lef $(HANDOFF)/$(design).gds scripts/check_handoff_layout.py
