@@ -117,5 +117,5 @@ The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``signoff-2.rst``, ``pdn-trials.rst`` (two power grid trials judged only by
 ``signoff run --only``), ``repair-1.rst`` (where the repair buffers go, and
 three trials), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
-views), ``grade.rst`` (grade report) and ``clock-trunks.rst`` (clock trunk
+views), ``handoff-2.rst`` (timing models of the 8323c05 layout), ``grade.rst`` (grade report) and ``clock-trunks.rst`` (clock trunk
 layers). The sign-off command writes its own figures to ``signoff.csv``.

@@ -12,11 +12,10 @@ import sys
 
 # Agreement
 # The difference is the model's figure less the block's, in ps. Setup and the late
-# clock-to-output must agree within 5 ps either way: the late clock-to-output takes the cell
-# derate on its wires too (1.1235 against 1.05) and the writer's load index is coarse, which
-# left up to 4.1 ps on the route-3 layout. A missing uncertainty (25 ps) or derate (50 to
-# 70 ps) still fails. Hold and the early clock-to-output may err only on the safe side for
-# hold at the top, by up to 10 ps, and by at most 1 ps the other way.
+# clock-to-output must agree within 5 ps either way, which leaves room for the writer's coarse
+# load index. A missing uncertainty (25 ps) or derate (50 to 70 ps) still fails. Hold and the
+# early clock-to-output may err only on the safe side for hold at the top, by up to 10 ps, and
+# by at most 1 ps the other way.
 BOUNDS = {
     "setup": (-5.0, 5.0),
     "clock_to_output": (-5.0, 5.0),
@@ -47,6 +46,14 @@ def read_model(path):
     pins = {}
     for name, body in re.findall(r'\n    pin\("?([^"\)]+)"?\)\s*\{(.*?)\n    \}', text, re.S):
         direction = re.search(r"direction : (\w+);", body).group(1)
+        capacitance = {}
+        for edge in ("rise", "fall"):
+            limits = re.search(edge + r"_capacitance_range \(([\d.]+), ([\d.]+)\);", body)
+            plain = re.search(r"\n\s*(?:" + edge + r"_)?capacitance : ([\d.]+);", body)
+            if limits:
+                capacitance[edge] = (float(limits.group(1)), float(limits.group(2)))
+            elif plain:
+                capacitance[edge] = (float(plain.group(1)), float(plain.group(1)))
         groups = []
         for group in re.split(r"\n\s*timing\s*\(\s*\)\s*\{", body)[1:]:
             kind = re.search(r"timing_type : (\w+);", group)
@@ -58,7 +65,7 @@ def read_model(path):
                 tables[table] = (template, indices, values)
             groups.append({"kind": kind.group(1) if kind else "", "related": related.group(1) if related else "",
                            "early": "sdf_cond" in group, "tables": tables})
-        pins[name] = {"direction": direction, "groups": groups}
+        pins[name] = {"direction": direction, "capacitance": capacitance, "groups": groups}
     return templates, pins
 
 
@@ -95,8 +102,6 @@ def look_up(templates, table, inputs):
 
 def model_figures(templates, pins, load):
     """Figures of the model with ideal port transitions and the block's output load."""
-    inputs = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-              "input_net_transition": 0.0, "total_output_net_capacitance": load}
     figures = {}
     for port, pin in pins.items():
         for group in pin["groups"]:
@@ -109,6 +114,13 @@ def model_figures(templates, pins, load):
             else:
                 continue
             for table, edge in zip(tables, ("rise", "fall")):
+                # Add the pin's own capacitance to the load, as a timer does
+                # The writer gives an output the capacitance of its net inside the block and
+                # indexes its tables by that plus the load outside. Early arcs take the low end
+                # of the pin's range, late arcs the high end.
+                own = pin["capacitance"].get(edge, (0.0, 0.0))[0 if group["early"] else 1]
+                inputs = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                          "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
                 if table in group["tables"]:
                     figures[(port, figure, edge)] = (group["related"], look_up(templates, group["tables"][table], inputs))
     return figures

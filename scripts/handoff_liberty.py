@@ -2,6 +2,7 @@
 """Liberty view of griffon_csd from the layout tool's timing model"""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -30,6 +31,17 @@ def read_cell_derates(path):
             if match:
                 found[match.group(1)] = float(match.group(2))
     return found
+
+
+def read_wire_credits(path, derates):
+    """Time to take off each output arc that the cell derate puts on its wires."""
+    credits = {}
+    with open(path, encoding="utf-8") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            for side in ("late", "early"):
+                credit = derates[side] * float(row[f"{side}_no_derate_ps"]) - float(row[f"{side}_ps"])
+                credits[(row["port"], row["edge"], side)] = credit
+    return credits
 
 
 def read_die_area(lef):
@@ -63,7 +75,7 @@ def change_values(lines, tables, change):
     return out
 
 
-def adjust_group(lines, uncertainty, derates, counts):
+def adjust_group(lines, pin, uncertainty, derates, credits, counts):
     text = "\n".join(lines)
     kind = re.search(r"timing_type : (\w+);", text)
     related = re.search(r'related_pin : "([^"]+)";', text)
@@ -73,9 +85,13 @@ def adjust_group(lines, uncertainty, derates, counts):
         counts[kind] = counts.get(kind, 0) + 1
         return change_values(lines, ("rise_constraint", "fall_constraint"), lambda value: value + margin)
     if kind in LAUNCHES:
-        factor = derates["early" if "sdf_cond" in text else "late"]
+        side = "early" if "sdf_cond" in text else "late"
+        factor = derates[side]
         counts[kind] = counts.get(kind, 0) + 1
-        return change_values(lines, ("cell_rise", "cell_fall"), lambda value: value * factor)
+        for table, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+            credit = credits[(pin, edge, side)]
+            lines = change_values(lines, (table,), lambda value: value * factor - credit)
+        return lines
     if kind in LATENCIES:
         factor = derates[LATENCIES[kind]]
         counts[kind] = counts.get(kind, 0) + 1
@@ -86,6 +102,7 @@ def adjust_group(lines, uncertainty, derates, counts):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="timing model written by the layout tool")
+    parser.add_argument("--arrivals", required=True, help="arrivals of the outputs with and without the derates")
     parser.add_argument("--clocks", required=True, help="SDC file with the clock uncertainty")
     parser.add_argument("--derates", required=True, help="SDC file with the derates")
     parser.add_argument("--lef", required=True, help="LEF view, for the die area")
@@ -104,17 +121,25 @@ def main():
         print("handoff_liberty: FAIL, no design-wide cell derates or clock uncertainty in the constraints")
         return 1
 
+    credits = read_wire_credits(arguments.arrivals, derates)
+
     # Bring the model to sign-off's terms
     # The writer leaves the clock uncertainty out of the checks, so each clock's setup and hold
     # uncertainty is added to its setup and hold tables. It also leaves the derates off the
     # clock-to-output and clock tree arcs, though it derates the checks, so these take the
-    # design-wide cell derate (early arcs 0.95, late 1.1235). The late factor is slightly high
-    # on the wires, whose late derate is 1.05.
+    # design-wide cell derate (early arcs 0.95, late 1.1235). Sign-off derates late wires by
+    # 1.05 only, so each clock-to-output table then gives back what the cell derate put on the
+    # wires of its path, as measured at the constraints' load. The clock tree arcs keep the
+    # cell derate, which is slightly high on their wires.
     out = []
     group = None
     depth = 0
     counts = {}
+    pin = None
     for line in lines:
+        opened = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
+        if group is None and opened:
+            pin = opened.group(1)
         if group is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
             group = []
             depth = 0
@@ -124,7 +149,11 @@ def main():
         group.append(line)
         depth += line.count("{") - line.count("}")
         if depth == 0:
-            out.extend(adjust_group(group, uncertainty, derates, counts))
+            try:
+                out.extend(adjust_group(group, pin, uncertainty, derates, credits, counts))
+            except KeyError as error:
+                print(f"handoff_liberty: FAIL, no figure for the arc of {pin} ({error})")
+                return 1
             group = None
 
     # Give the die as the area and add the leakage
