@@ -98,6 +98,24 @@ set order([setting scan_chain_fe]) [u_order $fe_flops]
 
 # Find synchronizer first stages
 # A first stage is a flop of a synchronizer whose D comes from outside that synchronizer.
+# D is followed back through buffers and inverters, because synthesis puts an inverter
+# inside the synchronizer in front of the first stage of a QN flop.
+proc data_source {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 set first_stages [dict create]
 dict for {path insts} [insts_under [unit_paths sync_cell]] {
     foreach inst $insts {
@@ -105,18 +123,13 @@ dict for {path insts} [insts_under [unit_paths sync_cell]] {
         if {$data eq "NULL" || [$data getNet] eq "NULL"} {
             continue
         }
-        set net [$data getNet]
-        set inside 0
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal] && [string first "$path." [plain_name [$candidate getInst]]] == 0} {
-                set inside 1
-            }
-        }
-        if {!$inside} {
+        set source [data_source [$data getNet]]
+        if {$source eq "" || [string first "$path." [plain_name $source]] != 0} {
             dict set first_stages $inst 1
         }
     }
 }
+figure synchronizer_first_stages [dict size $first_stages]
 
 # Net of a port, made if the port has none
 proc port_net {name} {
@@ -172,8 +185,16 @@ proc remove_unread {net} {
 # Stitch the chains
 foreach chain [lsort -integer [array names order]] {
     set flops [lmap entry $order($chain) {lindex $entry 0}]
-    if {[llength $flops] > 1 && [dict exists $first_stages [lindex $flops end]]} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    # End the chain on the last flop that is no first stage, so that scan_out loads
+    # no synchronizer's first stage
+    for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [lindex $flops $index]]} {
+            break
+        }
+    }
+    if {$index >= 0 && $index < [llength $flops] - 1} {
+        set last [lindex $flops $index]
+        set flops [concat [lreplace $flops $index $index] [list $last]]
     }
     set previous [port_net "scan_in\[$chain\]"]
     foreach inst $flops {

@@ -513,11 +513,17 @@ def check_chains(check, design, settings, masters, units_path):
         holder = next((path for path in sync_paths if flat.startswith(path + ".")), None)
         if holder is None or (name, "D") not in pin_net:
             continue
+        # Follow D back through buffers and inverters, which synthesis may put inside
         driver = drivers.get(pin_net[(name, "D")])
+        for _ in range(64):
+            if driver is None or not TRACE_CELLS.match(components[driver[0]]["master"]):
+                break
+            driver = drivers.get(pin_net.get((driver[0], "A")))
         if driver is None or not plain(driver[0]).startswith(holder + "."):
             first_stages.add(name)
     bad_ends = [chain for chain, flops in lengths.items() if flops and flops[-1] in first_stages]
-    check.expect(not bad_ends, f"no chain ends on a synchronizer's first stage {bad_ends}")
+    check.expect(not bad_ends, f"no chain ends on a synchronizer's first stage {bad_ends}"
+                 f" ({len(first_stages)} first stages)")
     return {plain(flops[0]) for flops in lengths.values() if flops}
 
 
