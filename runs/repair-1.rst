@@ -295,56 +295,83 @@ Hold repair rose from 6,165 to 7,112 cells.
      - repair-1a cells
      - route-3 area (um²)
      - repair-1a area (um²)
+     - route-3 power (%)
+     - repair-1a power (%)
    * - Clock tree
      - 2,638
      - 2,569
      - 546.3
      - 531.9
+     - 7.84
+     - 7.86
    * - Reset trees
      - 285
      - 191
      - 24.5
      - 17.0
+     - 0.00
+     - 0.00
    * - scan_en
      - 5,281
      - 6,283
      - 508.4
      - 579.5
+     - 0.01
+     - 0.00
    * - Clock-gate enables
      - 446
      - 375
      - 38.5
      - 32.5
+     - 0.05
+     - 0.04
    * - Grid read broadcast
      - 3,236
      - 2,927
      - 285.6
      - 249.0
+     - 0.69
+     - 0.62
    * - Other fanout and slew repair
      - 9,723
      - 16,307
      - 893.2
      - 1,481.6
+     - 1.51
+     - 2.53
    * - Setup repair
      - 38,307
      - 27,156
      - 2,548.3
      - 1,688.1
+     - 3.16
+     - 1.65
    * - Hold repair
      - 6,165
      - 7,112
      - 373.8
      - 447.6
+     - 0.13
+     - 0.17
    * - All added cells
      - 66,081
      - 62,920
      - 5,218.7
      - 5,027.2
+     - 13.39
+     - 12.87
+
+The repair-1a layout is the one that commit 8323c05 builds, and sign-off run
+signoff-3 timed it, so its power shares are of that run's workload. The added
+cells take 12.87% of the power there, against 13.39% in route-3.
+
+A later fix of the scan chain ends (commit 16fbdf1) moves one flop in chain 11,
+and repair after the stitch then takes another course: that layout has 134,356
+cells, setup +18.3 ps and hold +9.8 ps at FF after the ECO, no global-route
+overflow and no router marker. It was not broken down by class.
 
 Not checked
 ===========
 
-- The power of the repair-1a layout by class waits for a sign-off run on it;
-  the shares above are those of route-3.
 - Which rule forced a single buffer is not read from the tool. The rule of each
   class is that of the step and net that the buffer belongs to.
