@@ -464,9 +464,11 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
 # setup repair takes out their buffers, while sign-off judges them: placement left slews
 # of up to 595 ps at SE pins behind small inverters. The tree is repaired without the case
 # analysis, which the constraints then set again, and its cells are kept from later repairs.
+# Routing can't repair the kept tree, so it keeps the routing stage's 10% of each limit in
+# hand: with none, five clock-gate SE pins reached 77.5 ps on the routed wires.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 record_step scan_enable
 read_constraints
 set pending [list [[$block findBTerm scan_en] getNet]]
