@@ -111,11 +111,42 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 138,712
      - 66.6% after the clock tree
+   * - signoff-3
+     - 8323c05 (the layout of repair-1a)
+     - GDS, sign-off failed crossings
+     - +12.2 (sign-off)
+     - 0
+     - +24.6 (SS), +9.7 (FF) (sign-off)
+     - none at global route
+     - 0
+     - 139,199
+     - 66.8% (sign-off)
+   * - route-4a
+     - 16fbdf1
+     - GDS, signoff --only failed electrical
+     - +18.3
+     - 0
+     - +26.5 (SS), +9.8 (FF)
+     - none at global route
+     - 0
+     - 134,356
+     - not kept
+   * - route-4
+     - the commit after 16fbdf1 (scan_en slew margin)
+     - GDS
+     - +18.1
+     - 0
+     - +25.8 (SS), +9.3 (FF)
+     - none at global route
+     - 0
+     - 135,721
+     - 66.6% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
 ``signoff-2.rst``, ``pdn-trials.rst`` (two power grid trials judged only by
 ``signoff run --only``), ``repair-1.rst`` (where the repair buffers go, and
-three trials), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
+three trials), ``signoff-3.rst`` (clean-checkout sign-off, with route-4a
+and route-4), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
 views), ``handoff-2.rst`` (timing models of the 8323c05 layout), ``grade.rst`` (grade report) and ``clock-trunks.rst`` (clock trunk
 layers). The sign-off command writes its own figures to ``signoff.csv``.
