@@ -132,7 +132,7 @@ count every instance of the database (taps and repair buffers included).
      - 134,356
      - not kept
    * - route-4
-     - the commit after 16fbdf1 (scan_en slew margin)
+     - 456989b
      - GDS
      - +18.1
      - 0

@@ -104,9 +104,9 @@ crossings,structure,slack,electrical,clocks`` on the layout of 16fbdf1 passed
 crossings (7 of 7), structure, slack and clocks, and failed electrical: five
 clock-gate SE pins on the scan_en tree reached 77.5 ps against 75 ps at SS on
 the routed wires. The scan_en tree is kept from the repairs after the clock
-tree, so it got no repair on routes. The fix that follows gives that tree's
-repair the routing stage's 10% slew margin; its layout is judged in the next
-full run.
+tree, so it got no repair on routes. Commit 456989b gives that tree's repair
+the routing stage's 10% slew margin, and its layout (route-4) is judged in the
+next full run.
 
 Main figures
 ============
