@@ -140,6 +140,10 @@ jobs shared at the time, so a single run varies by several tenths of a second.
      - 39.6
      - 34.2
 
+In the whole sign-off run signoff-3 (commit 8323c05, same testbench), the 12
+runs took 30.1 s (``rtl_simulation_s``), against 39.6 s in signoff-2 and
+33.8 s in signoff-1 with the old testbench.
+
 reset_min is the one run that took longer, although it simulates 1,800 fewer
 cycles. It keeps the nominal clk_fe period, so it gains least from the change
 at the falling edges, and the difference lies within the spread of the machine.
