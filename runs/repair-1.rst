@@ -1,6 +1,6 @@
-===============================================
+================================================
 repair-1: where the repair buffers of route-3 go
-===============================================
+================================================
 
 Synthesis gives 79,922 cells. The route-3 layout (commit 48c892c) has 142,416
 cells, fill and taps apart, of which 66,081 were added by placement, the clock
