@@ -105,8 +105,9 @@ crossings (7 of 7), structure, slack and clocks, and failed electrical: five
 clock-gate SE pins on the scan_en tree reached 77.5 ps against 75 ps at SS on
 the routed wires. The scan_en tree is kept from the repairs after the clock
 tree, so it got no repair on routes. Commit 456989b gives that tree's repair
-the routing stage's 10% slew margin, and its layout (route-4) is judged in the
-next full run.
+the routing stage's 10% slew margin. On its layout (route-4), ``signoff
+--only electrical,slack`` passed: 13 of 13 and 42 of 42 items, setup
++26.6 ps, hold +9.3 ps. The full run of route-4 is still to come.
 
 Main figures
 ============
