@@ -98,8 +98,24 @@ apart. None of them is part of the flow.
 The cause lies inside the writer, which gives this one endpoint a setup 22 to
 25 ps above its own timer's; why this endpoint and no other was not found. It errs on the safe side for setup at the chip
 level, by 22 ps on one input of 68. The models are not edited to hide it,
-and the bound is unchanged, so ``make handoff`` fails on this figure and
-``make test_handoff``, which needs a passing comparison, does not run.
+and the bound is unchanged, so ``make handoff`` fails on this figure, and so
+does ``make test_handoff`` (below).
+
+Changed arc
+===========
+
+``make test_handoff -o build/handoff/work/compare_SS.log`` ran the target's
+commands on this run's SS model with the setup of ``grid_tready`` 10 ps
+longer, against the block figures of this run::
+
+    compare_timing_model: FAIL, grid_tready setup fall: model 22.08 ps, block 12.03 ps
+    compare_timing_model: FAIL, grid_tready setup rise: model 16.60 ps, block 6.63 ps
+    compare_timing_model: FAIL, rpt_tready setup fall: model 35.64 ps, block 17.43 ps
+    compare_timing_model: FAIL, rpt_tready setup rise: model 27.45 ps, block 5.45 ps
+    compare_timing_model: FAIL, 4 of 836 figures out of bounds, 0 missing
+
+The changed arc is found. The target itself fails, as it also asks that no
+other port fail, which ``rpt_tready`` breaks.
 
 What was not checked
 ====================
