@@ -151,6 +151,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 135,721
      - 66.7% (sign-off)
+   * - release-1
+     - c73862e (the same layout)
+     - GDS, SIGNOFF PASS with the release bars; release 1.0
+     - +26.6 (sign-off)
+     - 0
+     - +25.3 (SS), +9.3 (FF) (sign-off)
+     - none at global route
+     - 0
+     - 135,721
+     - 66.7% (sign-off)
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -160,5 +170,6 @@ three trials), ``signoff-3.rst`` (clean-checkout sign-off, with route-4a
 and route-4), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
 views), ``handoff-2.rst`` (timing models of the 8323c05 layout), ``signoff-4.rst``
 (clean-checkout sign-off that passed), ``handoff-3.rst`` (hand-off views of
-the signoff-4 layout), ``grade.rst`` (grade report) and ``clock-trunks.rst``
+the signoff-4 layout), ``release-1.rst`` (the release run of 1.0),
+``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
