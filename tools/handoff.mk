@@ -11,6 +11,7 @@ corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS)) $(MACRO_LIBS)
 
 # The comparison leaves out the resets, which are bounded by set_max_delay rather than by a
 # clock, and scan_out, which the functional mode cuts, so the block has no figure for them.
+# The models keep the writer's check tables for these ports; the timer gives the others'.
 HANDOFF_UNTIMED_PORTS = rst_core_n rst_fe_n 'scan_out[*]'
 
 HANDOFF_VIEWS = $(HANDOFF)/$(design).gds $(HANDOFF)/$(design).lef \
@@ -74,19 +75,24 @@ $(HANDOFF)/$(design)_%.sdc: $(HANDOFF_WORK)/pins_%/reference_pins.tsv $(CONSTRAI
 
 # Timing models, one session a corner
 handoff_hooks = tools/handoff_hooks.tcl
+HANDOFF_MODEL_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach file,raw.lib arrivals.tsv checks.tsv,$(HANDOFF_WORK)/model_$(corner)/$(file)))
+.SECONDARY: $(HANDOFF_MODEL_FILES)
 
-$(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv &: $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef \
-  $(HANDOFF_WORK)/sdc_model/func.sdc flow/handoff_model.tcl $(handoff_hooks)
+$(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv $(HANDOFF_WORK)/model_%/checks.tsv &: \
+  $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef $(HANDOFF_WORK)/sdc_model/func.sdc flow/handoff_model.tcl $(handoff_hooks)
 	@mkdir -p $(@D)
 	@$(layout_env) FLOW_IN=$< FLOW_LIBS='$(call corner_libs,$*)' FLOW_SDC=$(HANDOFF_WORK)/sdc_model/func.sdc \
 	  FLOW_LAYOUT_HOOKS=$(handoff_hooks) HANDOFF_SPEF=$(HANDOFF)/$(design).spef HANDOFF_CORNER=$* \
+	  HANDOFF_UNTIMED_PORTS="$(subst ',,$(HANDOFF_UNTIMED_PORTS))" \
 	  $(call run_layout,flow/handoff_model.tcl,$(@D)/model.log,$(handoff_threads)) > /dev/null \
 	  || { tail -20 $(@D)/model.log; exit 1; }
 
-$(HANDOFF)/$(design)_%.lib: $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv $(HANDOFF)/$(design).lef \
-  scripts/handoff_liberty.py constraints/clocks.sdc constraints/derates.sdc
+$(HANDOFF)/$(design)_%.lib: $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv \
+  $(HANDOFF_WORK)/model_%/checks.tsv $(HANDOFF)/$(design).lef scripts/handoff_liberty.py constraints/clocks.sdc constraints/derates.sdc
 	python3 scripts/handoff_liberty.py --model $< --arrivals $(<D)/arrivals.tsv --clocks constraints/clocks.sdc \
-	  --derates constraints/derates.sdc --lef $(HANDOFF)/$(design).lef --leakage-w $$(awk '$$1 == "leakage_w" {print $$2}' $(<D)/figures.txt) --output $@
+	  --derates constraints/derates.sdc --checks $(<D)/checks.tsv --untimed $(HANDOFF_UNTIMED_PORTS) \
+	  --check-report $(<D)/checks_vs_writer.tsv --lef $(HANDOFF)/$(design).lef \
+	  --leakage-w $$(awk '$$1 == "leakage_w" {print $$2}' $(<D)/figures.txt) --output $@
 
 # Read the views back
 $(HANDOFF_WORK)/check_layout.log: $(HANDOFF)/$(design).lef $(HANDOFF)/$(design).gds scripts/check_handoff_layout.py
