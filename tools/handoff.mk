@@ -18,11 +18,12 @@ HANDOFF_VIEWS = $(HANDOFF)/$(design).gds $(HANDOFF)/$(design).lef \
   $(HANDOFF)/$(design).v $(HANDOFF)/$(design).pg.v $(HANDOFF)/$(design).spef \
   $(foreach mode,func shift,$(HANDOFF)/$(design)_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(design)_$(corner).lib)
+HANDOFF_COMPARISONS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).log)
 HANDOFF_CHECKS = $(HANDOFF_WORK)/check_layout.log $(HANDOFF_WORK)/check_netlist.log \
-  $(foreach mode,func shift,$(HANDOFF_WORK)/check_$(mode).log) $(HANDOFF_WORK)/compare_SS.log
+  $(foreach mode,func shift,$(HANDOFF_WORK)/check_$(mode).log) $(HANDOFF_COMPARISONS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
-	@grep -h -E '(PASS|FAIL)' $(HANDOFF_WORK)/check_layout.log $(HANDOFF_WORK)/compare_SS.log
+	@grep -H -E '(PASS|FAIL)' $(HANDOFF_WORK)/check_layout.log $(HANDOFF_COMPARISONS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 
 # GDS
@@ -113,15 +114,15 @@ $(HANDOFF_WORK)/check_%.log: $(HANDOFF)/$(design)_%.sdc $(HANDOFF)/$(design).v $
 	  status=$$?; grep -E '^(check_handoff_timing|worst slack|Error)' $@.run; \
 	  test $$status -eq 0 && ! grep -q '^Error' $@.run && mv $@.run $@
 
-# Compare the SS model with the routed block, port by port
-HANDOFF_COMPARE = --netlist $(HANDOFF)/$(design).v --spef $(HANDOFF)/$(design).spef \
-  --sdc-dir $(HANDOFF_WORK)/sdc_compare --block-libs $(SLOW_LIBS) $(MACRO_LIBS) \
-  --skip $(HANDOFF_UNTIMED_PORTS) --block-figures $(HANDOFF_WORK)/block_SS.tsv --threads $(handoff_threads)
+# Compare each corner's model with the routed block at that corner, port by port
+handoff_compare = --netlist $(HANDOFF)/$(design).v --spef $(HANDOFF)/$(design).spef \
+  --sdc-dir $(HANDOFF_WORK)/sdc_compare --block-libs $(call corner_libs,$(1)) \
+  --skip $(HANDOFF_UNTIMED_PORTS) --block-figures $(HANDOFF_WORK)/block_$(1).tsv --threads $(handoff_threads)
 
-$(HANDOFF_WORK)/compare_SS.log: $(HANDOFF)/$(design)_SS.lib $(HANDOFF)/$(design).v $(HANDOFF)/$(design).spef \
+$(HANDOFF_WORK)/compare_%.log: $(HANDOFF)/$(design)_%.lib $(HANDOFF)/$(design).v $(HANDOFF)/$(design).spef \
   $(HANDOFF_WORK)/sdc_compare/func.sdc scripts/compare_timing_model.py scripts/block_port_timing.tcl
-	python3 scripts/compare_timing_model.py --model $< $(HANDOFF_COMPARE) --report $(HANDOFF_WORK)/compare_SS.tsv \
-	  --log $(HANDOFF_WORK)/block_SS.log > $@.run 2>&1; status=$$?; cat $@.run; test $$status -eq 0 && mv $@.run $@
+	python3 scripts/compare_timing_model.py --model $< $(call handoff_compare,$*) --report $(HANDOFF_WORK)/compare_$*.tsv \
+	  --log $(HANDOFF_WORK)/block_$*.log > $@.run 2>&1; status=$$?; cat $@.run; test $$status -eq 0 && mv $@.run $@
 
 # Show the comparison failing on a changed arc
 # A copy of the SS model has the setup of grid_tready 10 ps longer. The comparison reads the
@@ -129,7 +130,7 @@ $(HANDOFF_WORK)/compare_SS.log: $(HANDOFF)/$(design)_SS.lib $(HANDOFF)/$(design)
 test_handoff: $(HANDOFF_WORK)/compare_SS.log
 	python3 scripts/change_arc.py --liberty $(HANDOFF)/$(design)_SS.lib --pin grid_tready --timing-type setup_rising \
 	  --add-ps 10 --output $(HANDOFF_WORK)/changed_SS.lib
-	python3 scripts/compare_timing_model.py --model $(HANDOFF_WORK)/changed_SS.lib $(HANDOFF_COMPARE) --reuse \
+	python3 scripts/compare_timing_model.py --model $(HANDOFF_WORK)/changed_SS.lib $(call handoff_compare,SS) --reuse \
 	  > $(HANDOFF_WORK)/changed_SS.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/changed_SS.log; \
 	  test $$status -eq 1 && grep -q '^compare_timing_model: FAIL, grid_tready setup' $(HANDOFF_WORK)/changed_SS.log \
 	  && ! grep '^compare_timing_model: FAIL, [a-z]' $(HANDOFF_WORK)/changed_SS.log | grep -v grid_tready \
