@@ -125,11 +125,11 @@ same figures, on the SS model's setup of ``rpt_tready``::
 
 Every other figure lies in its bound (setup -0.11 ps at worst, hold -0.22 to
 +0.02 ps, clock-to-output -0.67 to +0.94 ps). The cause is in the model
-writer and is traced to one endpoint in ``runs/handoff-3.rst``. The model
+writer and is traced to one endpoint in the record of run handoff-3. The model
 errs on the safe side for setup at the chip level, and is released as built.
 
 Surviving mutants
 =================
 
 Mutants 11 and 25 survive, as in signoff-2 to signoff-4, for the reason given
-in ``runs/signoff-4.rst``.
+in the record of run signoff-4.

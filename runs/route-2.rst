@@ -4,7 +4,7 @@ route-2: M8 and M9 grid, routed to GDS
 
 Run route-2 built the layout from synthesis to the merged GDS with the stage
 scripts of commit 9e2f706 on 2026-12-23, with 8 threads a stage. It is the
-layout of the first full sign-off run (record ``signoff-1.rst``). The whole
+layout of the first full sign-off run (record of run signoff-1). The whole
 flow took about 9 minutes.
 
 .. image:: route-2.png
@@ -128,4 +128,4 @@ Own checks on this layout, all passing:
      - scan shift through all 12 chains and four-state reset pass
 
 The west end of the band still holds almost no cells (density 0.013), as
-``place-1.rst`` describes.
+the record of run place-1 describes.

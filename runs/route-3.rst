@@ -5,13 +5,13 @@ route-3: paired M8 straps, to the GDS
 Run route-3 built the layout from synthesis to the merged GDS with the stage
 scripts of commit 48c892c on 2026-12-23, with 8 threads a stage, in about 9
 minutes. It differs from route-2 only in the power grid. It is the layout of
-the second full sign-off run (record ``signoff-2.rst``).
+the second full sign-off run (record of run signoff-2).
 
 .. image:: route-3.png
    :width: 400px
 
-The grid takes over the two changes of trials pdn-1 and pdn-2 (record
-``pdn-trials.rst``) and adds one:
+The grid takes over the two changes of trials pdn-1 and pdn-2 (record "pdn-1 and pdn-2:
+power grid trials after signoff-1") and adds one:
 
 - The stacks from the M3 ties to M8, and from the macros' M4 pins to M9, hold
   at most 2 x 2 cuts, so the pads that they leave on M4 to M7 stay within

@@ -269,7 +269,7 @@ as tall as the 1.6 um M8 strap. The M7 markers lie over the grid macros,
 where the stack from the macros' M4 pins to the 1.6 um M9 straps leaves M7
 pads as wide as the strap. Limiting both stacks to 2 x 2 cuts
 (``add_pdn_connect -max_rows 2 -max_columns 2``) passed the DRC check in the
-trials of ``pdn-trials.rst``.
+trials pdn-1 and pdn-2.
 
 IR drop
 =======
@@ -283,7 +283,7 @@ Both worst points lie by the die's south and north edges, beside the grid
 macros, which draw 177.5 of the 210.5 mW through their M4 supply pins. The
 M3 ties stand 10.8 um apart for each net. The 2 x 2 limit above raised the
 drop to 5.33%; with ties at half the pitch as well, VDD passed and VSS read
-2.68% (``pdn-trials.rst``).
+2.68% (trials pdn-1 and pdn-2).
 
 Not checked or estimated
 ========================

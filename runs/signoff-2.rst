@@ -11,7 +11,7 @@ modes, func and shift, at SS, TT and FF. It ended::
   rebuilt, levels, faults, record
 
 ``signoff/pending`` is empty. The two failures of signoff-1, DRC and IR drop,
-were mended in the power grid (record ``route-3.rst``).
+were mended in the power grid (record of run route-3).
 
 Results
 =======
@@ -222,4 +222,4 @@ search controller writes the lane's shadow only after the pass before has
 loaded, so the flags take the same values. Both survivors stay listed as open.
 
 Not run in this record: the project's own checks ran on the same layout at
-09:45 (record ``route-3.rst``), before the full run, and were not repeated.
+09:45 (record of run route-3), before the full run, and were not repeated.
