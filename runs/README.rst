@@ -171,5 +171,7 @@ and route-4), ``bench-1.rst`` (testbench time), ``handoff-1.rst`` (hand-off
 views), ``handoff-2.rst`` (timing models of the 8323c05 layout), ``signoff-4.rst``
 (clean-checkout sign-off that passed), ``handoff-3.rst`` (hand-off views of
 the signoff-4 layout), ``release-1.rst`` (the release run of 1.0),
+``handoff-4.rst`` (hand-off views with the input checks timed, from a clean
+checkout),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
