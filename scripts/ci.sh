@@ -73,6 +73,8 @@ run_check gatesim_test make test_gatesim
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
 run_check equivalence make equivalence
 run_check equivalence_test make test_equivalence
+run_check handoff make handoff
+run_check handoff_test make test_handoff
 
 echo "checks: $passed passed, $failed failed, $listed failed but listed in signoff/pending"
 if [ "$failed" -gt 0 ]; then
