@@ -62,6 +62,14 @@ writer's tables, because the constraints bound them by a maximum delay and
 not by a clock. Timing the 272 tables of a corner (64 points each) took
 about 8 s.
 
+The Liberty step fails when a check group of a timed port has no timer table,
+when a table's shape differs from the writer's, or when a timer table matches
+no group. Run by hand on this run's SS files with one table left out of the
+timer's file, and again with one row cut from a table, it failed both times::
+
+    handoff_liberty: FAIL, no figure for the arc of rpt_tready (('rpt_tready', 'clk_core', 'setup_rising', 'rise'))
+    handoff_liberty: FAIL, the timer's hold_rising rise table of grid_tready has another shape than the writer's
+
 Writer less timer, largest over the 64 points of each table:
 
 .. list-table::
