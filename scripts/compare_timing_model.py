@@ -126,6 +126,20 @@ def model_figures(templates, pins, load):
     return figures
 
 
+def largest_loads(templates, pins):
+    """The largest load of each output's tables, at which the model's setup checks hold."""
+    loads = {}
+    for port, pin in pins.items():
+        for group in pin["groups"]:
+            for template_name, indices, _ in group["tables"].values():
+                template = templates.get(template_name)
+                if not template or "total_output_net_capacitance" not in template["variables"]:
+                    continue
+                axis = (indices or template["indices"])[template["variables"].index("total_output_net_capacitance")]
+                loads[port] = max(loads.get(port, 0.0), axis[-1])
+    return loads
+
+
 def read_output_load(sdc_dir):
     for path in sorted(glob.glob(os.path.join(sdc_dir, "*.sdc"))):
         with open(path, encoding="utf-8") as handle:
@@ -135,7 +149,7 @@ def read_output_load(sdc_dir):
     raise ValueError(f"no set_load on all outputs in {sdc_dir}")
 
 
-def run_block(arguments, ports):
+def run_block(arguments, ports, setup_loads):
     environment = dict(os.environ)
     environment.update({
         "BLOCK_LIBS": " ".join(arguments.block_libs),
@@ -145,6 +159,7 @@ def run_block(arguments, ports):
         "BLOCK_SDC": os.path.join(arguments.sdc_dir, arguments.mode + ".sdc"),
         "BLOCK_PORTS": " ".join(f"{{{port}}} {direction} {clock}" for port, direction, clock in ports),
         "BLOCK_FIGURES": arguments.block_figures,
+        "BLOCK_SETUP_LOADS": " ".join(f"{{{port}}} {load}" for port, load in sorted(setup_loads.items())),
     })
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "block_port_timing.tcl")
     print(f"compare_timing_model: timing the block in sta ({len(ports)} ports), log {arguments.log}", flush=True)
@@ -187,7 +202,14 @@ def main():
     templates, pins = read_model(arguments.model)
     load = read_output_load(arguments.sdc_dir)
     model = model_figures(templates, pins, load)
+    setup_loads = largest_loads(templates, pins)
+    outputs = [port for port, pin in pins.items() if pin["direction"] == "output"]
     print(f"compare_timing_model: {arguments.model}: {len(pins)} pins, {len(model)} figures at an output load of {load} fF")
+    print(f"compare_timing_model: input setup with each output at its largest load in the model "
+          f"({min(setup_loads.values(), default=0):g} to {max(setup_loads.values(), default=0):g} fF), hold with none")
+    if sorted(setup_loads) != sorted(outputs):
+        print(f"compare_timing_model: FAIL, {len(setup_loads)} of {len(outputs)} outputs have load tables")
+        return 1
     if not model:
         print("compare_timing_model: FAIL, the model holds no setup or clock-to-output figure")
         return 1
@@ -199,7 +221,7 @@ def main():
     ports = [(port, pins[port]["direction"], clocks[port]) for port in sorted(clocks) if not skipped(port, arguments.skip)]
     if not arguments.reuse:
         try:
-            run_block(arguments, ports)
+            run_block(arguments, ports, setup_loads)
         except RuntimeError as error:
             print(f"compare_timing_model: FAIL, {error}")
             return 1
