@@ -172,7 +172,7 @@ views), ``handoff-2.rst`` (timing models of the 8323c05 layout), ``signoff-4.rst
 (clean-checkout sign-off that passed), ``handoff-3.rst`` (hand-off views of
 the signoff-4 layout), ``release-1.rst`` (the release run of 1.0),
 ``handoff-4.rst`` (hand-off views with the input checks timed, from a clean
-checkout), ``release-2.rst`` (the release run of 1.0.1, with the hand-off
-views),
+checkout), ``release-2.rst`` (a release run with the hand-off views, not
+released), ``handoff-5.rst`` (the input checks at the load extremes),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.

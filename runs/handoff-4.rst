@@ -20,8 +20,17 @@ Result: ``make handoff`` passed, with every view built and read back and the
 SS model within its bounds on all 836 figures. ``make test_handoff`` found the
 changed arc and passed.
 
-The writer's error and what the timer gives
-===========================================
+Correction (run handoff-5): the 22 ps below are not an error of the writer.
+The setup of ``rpt_tready`` grows with the load on the output
+``rpt_tdata[58]``, whose net feeds a gate of the path, and the writer times
+the setup at the largest load of the model's tables, while this run's timer
+tables and the comparison used the constraints' 4 fF. This run's models are
+therefore up to 22 ps optimistic for the setup of ``rpt_tready`` when the
+chip loads ``rpt_tdata`` above 4 fF. From commit 3921ec7 the input checks
+are timed at the load extremes.
+
+The writer's figure and what the timer gives
+============================================
 
 Run handoff-3 traced the SS model's setup of ``rpt_tready`` to one endpoint,
 ``u_output_unit.rpt_tdata[58]``, where the writer gives a setup 22 ps above

@@ -1,6 +1,6 @@
-==========================================================================
-release-2: release run of Griffon-CSD 1.0.1, SIGNOFF PASS and make handoff
-==========================================================================
+=============================================================================
+release-2: release run with the hand-off views, SIGNOFF PASS and make handoff
+=============================================================================
 
 Release run release-2 is ``make signoff SIGNOFF_ARGS="--release -j 12"`` in
 a fresh clone of commit 3767412 whose ``build/`` started empty, on
@@ -14,6 +14,12 @@ Release 1.0 (run release-1, tag v1.0) signed off the same layout, but its
 their input setup and hold tables from the timer, and each corner's model is
 compared with the block (record of run handoff-4). No design, constraint or
 layout file changed, and release-2 repeats the whole release on that commit.
+
+Correction (run handoff-5): this run's timing models time the input setup
+with 4 fF on every output. The setup of ``rpt_tready`` grows with the load on
+``rpt_tdata``, so these models are up to 22 ps optimistic for it at larger
+loads, and release-2 does not release them. Release-3 (commit 3921ec7) times
+the setup at the largest output load.
 
 The sign-off command ended::
 
@@ -89,7 +95,7 @@ The figures are those of release-1, since the layout is the same:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0.1
+     - release-2
    * - clk_core setup slack at SS, func and shift
      - +26.6 ps and +294.3 ps (period 740.7 ps, 1.35 GHz)
    * - hold slack at SS, TT and FF
@@ -182,5 +188,5 @@ in the record of run signoff-4.
 Tag
 ===
 
-The annotated tag v1.0.1, "Griffon-CSD 1.0.1", marks the commit that records
-this run. The tag v1.0 stays on the commit that records release-1.
+No tag marks this run, for the reason in the correction above. The tag v1.0
+stays on the commit that records release-1.
