@@ -174,6 +174,7 @@ the signoff-4 layout), ``release-1.rst`` (the release run of 1.0),
 ``handoff-4.rst`` (hand-off views with the input checks timed, from a clean
 checkout), ``release-2.rst`` (a release run with the hand-off views, not
 released), ``handoff-5.rst`` (the input checks at the load extremes),
-``release-3.rst`` (the release run of 1.0.1),
+``release-3.rst`` (the release run of 1.0.1), ``power-1.rst`` (power split
+of the release-3 layout, and the saving expected from gating the macro clocks),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
