@@ -222,6 +222,105 @@ version can recover:
 - The broadcast of each grid read to 19 lanes is the widest fanout of the data
   path: 3,236 buffers, 285.6 um² and 0.69% of the power.
 
+Correction
+==========
+
+The grid reader's broadcast data (``re0`` and ``re1`` of ``root_beat`` and
+``beat_q``, ``x1``, ``port``, and ``ring3`` and ``sss`` of ``ring_q``) has no
+reset, so the about 300 data registers with an unneeded reset named above do
+not exist. With NUM_LANES = 19 (three cluster repeaters of 8, 8 and 3 lanes)
+the grid reader has 1,424 registers, and 376 of them have a synchronous
+reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Width
+     - Copies
+     - With reset
+   * - ``nr_ready``, ``setup_rbs``, ``setup_symbols``, ``nr_base``
+     - 1, 7, 4, 15
+     - 1
+     - 27
+   * - ``schedule``, ``lte``, ``sss``, ``rb``, ``section``, ``index``
+     - 2, 1, 1, 7, 3, 4
+     - 1
+     - 18
+   * - ``srd_valid0``, ``srd_valid1``
+     - 1, 1
+     - 1
+     - 2
+   * - ``side``, a whole stage
+     - 30
+     - 5 stages
+     - 150
+   * - ``root_live``, ``root_rb_end``
+     - 1, 1
+     - 1
+     - 2
+   * - ``root_ring`` ``load``, ``step``, ``rotate``
+     - 3
+     - 1
+     - 3
+   * - ``root_beat`` ``near0``, ``far0``, ``near1``, ``far1``
+     - 15
+     - 1
+     - 15
+   * - ``root_seed.shift``
+     - 1
+     - 1
+     - 1
+   * - ``hold_pipe``, ``reading``, ``read_tail``
+     - 2, 1, 1
+     - 1
+     - 4
+   * - ``live``, ``rb_end_beat``, ``clear_q``, ``rb_end_q``
+     - 4
+     - 3 repeaters
+     - 12
+   * - ``beat_q`` ``near0``, ``far0``, ``near1``, ``far1``
+     - 15
+     - 3 repeaters
+     - 45
+   * - ``ring_q`` ``load``, ``step``, ``rotate``
+     - 3
+     - 19 lanes
+     - 57
+   * - ``seed_q.shift``
+     - 1
+     - 3 repeaters
+     - 3
+   * - ``drain_place``, ``drain_l``, ``drain_pair``, ``drain_third``
+     - 15, 4, 10, 2
+     - 1
+     - 31
+   * - ``drain_valid``, ``ann_valid``
+     - 5, 1
+     - 1
+     - 6
+   * - All
+     -
+     -
+     - 376
+
+The four fields that the earlier text named hold 267 of them: ``side`` 150,
+``root_beat`` 15, ``beat_q`` 45 and ``ring_q`` 57. Apart from 50 bits of
+``side``, these are valid bits, the ring controls and the ``near`` and
+``far`` lane enables, which decide the accumulators a beat adds to. The 50 bits
+are ``first``, ``last``, ``nr``, ``crs0``, ``crs1``, ``sss``, ``x1`` and
+``port`` in each of the five stages, reset only because each stage is
+written as one vector. They are the only candidates left, worth about 5 um²
+at a gate each, and whether the four-state reset check at gate level still
+passes without them was not checked.
+
+The count was read from the RTL and checked against the synthesized netlist
+of signoff-4 (commit 8ca41d3, whose ``grid_reader.sv`` is that of the
+release). That netlist names every register after the generic cell that
+synthesis mapped it from, which tells a synchronous reset apart. It has the
+same 1,424 registers under ``u_grid_reader``, 376 with a synchronous reset,
+and the same count field by field. No RTL changes for this correction.
+
 Trials
 ======
 
