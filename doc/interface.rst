@@ -12,6 +12,10 @@ at a rising clock edge where both valid and ready are high.
 The internal arithmetic, memories and timing are in the Griffon-CSD
 specification.
 
+From release 1.1, each macro's clock is gated by its chip enable (Griffon-CSD
+specification, section Memories). Nothing changes at the ports: their timing,
+handshakes and every outcome in this document are those of release 1.0.1.
+
 
 Ports
 =====

@@ -557,6 +557,13 @@ Memories
 Every macro sits behind a wrapper, and its read data is valid in the cycle
 after the read. Chip enable is held low while ``scan_en`` is high.
 
+The wrapper also gates the macro's clock with the macro's own chip enable, so
+that a macro is clocked only in the cycles in which it is accessed. Nothing
+changes at the wrapper's ports or at the block's ports: an access happens
+exactly when the chip enable is high at a ``clk_core`` edge, as before. With
+the clock stopped, the read data holds instead of changing. No consumer may
+depend on either, because read data is used only in the cycle after the read.
+
 Grid word
 ---------
 
@@ -959,9 +966,21 @@ its domain is in reset, so that the synchronous reset reaches every gated
 register. Every gate's test enable is ``scan_en``, so the gates are open during
 shift.
 
+The macro gates in the two memory wrappers are the one exception to the reset
+rule. Their enable is the macro's chip enable alone, because a macro holds no
+state that a reset clears, and its chip enable is low in reset. Their test
+enable is ``scan_en``, as for every other gate, so the macro clocks run in
+shift while the chip enables stay low.
+
 An assertion in the gate wrapper (``rise_with_clock``) fails any simulation in
 which the gated clock rises while the clock is low, as it would from an
 inverted gate.
+
+An assertion in each memory wrapper (``pulse_with_enable``) counts the macro
+clock's edges in every ``clk_core`` cycle. It fails any simulation in which a
+cycle with the chip enable or ``scan_en`` high passes no macro clock edge, or
+in which any other cycle passes one. A second assertion (``idle_in_shift``)
+fails any simulation in which the chip enable is high in shift.
 
 
 Timing plan
@@ -1093,6 +1112,13 @@ frozen core (``start_utilization``). The floorplan check fails when the die or
 core differs from the frozen one, or when the starting utilization lies more
 than half a point from 62%.
 
+Release 1.1 reopens the freeze for one change, the macro clock gates in the
+two memory wrappers. The reason is the power report of the sign-off run
+signoff-4: 177.5 mW of the block's 210.1 mW on the workload at TT is in the
+24 macros, and 87.2 mW of that is clock-pin energy that is charged at every
+``clk_core`` edge, although a macro is accessed in only a few percent of the
+cycles. The outline, ports, modes and every other RTL file stay as frozen.
+
 Regions
 -------
 
@@ -1171,6 +1197,16 @@ branches also run down the channels. A branch from the north pin to the south
 row is about 406 um long and needs at least three repeaters (406 / 120 = 3.4).
 Every net that drives clock buffers stays on M6 and M7 except for 10 um, pin
 access excluded. ``clk_fe`` feeds a small tree at the west end of the band.
+
+Each macro is clocked through its wrapper's gate and an end buffer
+(``BUFx24``) of its own, in the order branch, gate, end buffer, clock pin. Gate
+and buffer are placed 3 to 6 um from the pin, so the nets between them stay far
+below 10 um. The gate cannot drive the 25 fF clock pin within the 45 ps
+transition limit by itself, which is why the buffer stands after it. The tree
+script takes each gate's clock pin off the tree before the tree is built and
+hangs it on a branch afterwards, aiming the macro pin 30 ps ahead of the mean
+register arrival. The gate's clock pin therefore arrives earlier by the delay
+of gate and buffer, about 75 ps at SS.
 
 Power
 -----
