@@ -284,6 +284,33 @@ report_scan_enable: $(PORT_CLOCKS_DB)
 	@$(layout_env) FLOW_SDC=constraints/shift.sdc FLOW_IN=$< FLOW_OUT=$(CHECKS)/scan_enable \
 	  $(call run_layout,scripts/scan_enable.tcl,$(CHECKS)/scan_enable/scan_enable.log,$(check_threads))
 
+# Tie one grid wrapper's gate enable high; the testbench must stop on the macro clock check.
+MACRO_CLOCK_BAD = $(CHECKS)/macro_clock_bad
+BENCH_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: test_macro_clock
+test_macro_clock:
+	@rm -rf $(MACRO_CLOCK_BAD) && mkdir -p $(MACRO_CLOCK_BAD)
+	sed 's/\.en(macro_ce)/.en(1'"'"'b1)/' rtl/sram_2048x39.sv > $(MACRO_CLOCK_BAD)/sram_2048x39.sv
+	grep -q "en(1'b1)" $(MACRO_CLOCK_BAD)/sram_2048x39.sv
+	$(MAKE) -f tb/bench.mk bench BENCH_BUILD=$(MACRO_CLOCK_BAD)/bench BENCH_RUNS='+test=smoke +fe_period_ns=0.8' \
+	  BENCH_DESIGN_FILES='$(filter-out rtl/sram_2048x39.sv,$(BENCH_DESIGN_FILES)) $(MACRO_CLOCK_BAD)/sram_2048x39.sv' \
+	  > $(MACRO_CLOCK_BAD)/bench.txt 2>&1; \
+	  test $$? -ne 0 && grep -m 3 'pulse_with_enable\|macro clock edges in a cycle' $(MACRO_CLOCK_BAD)/bench/verilator/logs/*.log
+
+# Report the macro clocks and their enables at SS, on any stage's database
+MACRO_CLOCKS_DB ?= $(FLOW)/eco/eco.odb
+MACRO_CLOCKS_OUT ?= $(CHECKS)/macro_clocks
+MACRO_CLOCKS_TREE ?= 1
+MACRO_CLOCKS_ROUTED ?= 1
+
+.PHONY: report_macro_clocks
+report_macro_clocks:
+	@mkdir -p $(MACRO_CLOCKS_OUT)
+	@$(layout_env) FLOW_IN=$(MACRO_CLOCKS_DB) FLOW_OUT=$(MACRO_CLOCKS_OUT) \
+	  MACRO_CLOCKS_TREE=$(MACRO_CLOCKS_TREE) MACRO_CLOCKS_ROUTED=$(MACRO_CLOCKS_ROUTED) \
+	  $(call run_layout,scripts/macro_clocks.tcl,$(MACRO_CLOCKS_OUT)/macro_clocks.log,$(check_threads))
+
 # Loosen one clock-pin limit and change one capacitance in a copy of a graded library; the
 # grade check must fail on each.
 GRADE_BAD = $(CHECKS)/grade_bad

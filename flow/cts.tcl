@@ -19,38 +19,6 @@ set_wire_rc -clock -layer M5
 # trunks and branches take M6 and M7 while the leaf nets route as signals.
 set_routing_layers -signal [setting floorplan_signal_layers] -clock M6-M7
 
-# Take the macros off the clock
-# The macros are hung on the register tree once it stands, on branches whose arrival is
-# chosen, rather than left to the tree builder.
-set macro_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend macro_pins $pin
-        set macro_clock($pin) [$pin getNet]
-        $pin disconnect
-    }
-}
-figure macros_hung [llength $macro_pins]
-
-# Build the trees
-# The clock transition limit at SS is 45 ps. Given as -max_slew, it lets the leaves aim at
-# 40.5 ps; left to the constraints, they aimed at 34.6 ps and cost 37 ps more insertion
-# delay. Repeaters stand at most 100 um apart.
-set library_suffix _ASAP7_75t_[lindex [setting flavours] 0]
-set tree_cells [lmap size {6f 8 12f 16f 24} {string cat BUFx$size $library_suffix}]
-set branch_cell BUFx12f$library_suffix
-clock_tree_synthesis -root_buf BUFx16f$library_suffix -buf_list $tree_cells \
-    -max_slew 45 -max_skew 40 -distance_between_buffers 100
-record_step clock_tree
-
-# Time with the built tree
-# Reading the constraints again propagates the clocks and moves the port budgets to the
-# mean clock arrival at the registers.
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
 # Helpers for the macro branches
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
@@ -90,6 +58,73 @@ proc clock_root {net} {
     }
     return $net
 }
+
+# Place a pin's own buffer
+# It stands 3 um off the macro edge that holds the pin.
+proc end_point {pin} {
+    lassign [pin_xy $pin] x y
+    set box [[$pin getInst] getBBox]
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    return [list [expr {$x + ($x > $centre ? 3.0 : -3.0)}] $y]
+}
+
+# Take the macro gates off the clock
+# Each macro is clocked through a clock gate in its wrapper, with a large buffer of its own
+# between gate and pin, because one clock pin loads as much as about fifty registers. Gate
+# and buffer stand beside the pin, and the gates are hung on the register tree once it
+# stands, on branches whose arrival is chosen, rather than left to the tree builder.
+set library_suffix _ASAP7_75t_[lindex [setting flavours] 0]
+set end_cell BUFx24$library_suffix
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set gated [$pin getNet]
+    set gate [[net_driver $gated] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        puts "Error: [pin_name $pin] is not driven by a clock gate"
+        exit 1
+    }
+    set gate_pin($pin) [$gate findITerm CLK]
+    set macro_clock($pin) [$gate_pin($pin) getNet]
+    $gate_pin($pin) disconnect
+    $gated setSigType CLOCK
+
+    # Put the gate and the end buffer beside the pin
+    lassign [end_point $pin] x y
+    set step [expr {$x > [lindex [pin_xy $pin] 0] ? 3.0 : -3.0}]
+    $gate setLocation [expr {round(($x + $step) * $dbu)}] [expr {round($y * $dbu)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $end_cell] "[$gate getName]_end"]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
+    set end_net [odb::dbNet_create $block "[$gate getName]_end_net"]
+    $end_net setSigType CLOCK
+    [$buffer findITerm Y] connect $end_net
+    $pin connect $end_net
+    lappend macro_pins $pin
+}
+figure macros_hung [llength $macro_pins]
+
+# Build the trees
+# The clock transition limit at SS is 45 ps. Given as -max_slew, it lets the leaves aim at
+# 40.5 ps; left to the constraints, they aimed at 34.6 ps and cost 37 ps more insertion
+# delay. Repeaters stand at most 100 um apart.
+set tree_cells [lmap size {6f 8 12f 16f 24} {string cat BUFx$size $library_suffix}]
+set branch_cell BUFx12f$library_suffix
+clock_tree_synthesis -root_buf BUFx16f$library_suffix -buf_list $tree_cells \
+    -max_slew 45 -max_skew 40 -distance_between_buffers 100
+record_step clock_tree
+
+# Time with the built tree
+# Reading the constraints again propagates the clocks and moves the port budgets to the
+# mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
 
 # Reorder the scan chains by clock leaf
 # Neighbours in a chain that hang on different leaves of the tree missed hold at FF by up to
@@ -271,8 +306,7 @@ close $handle
 
 # Lay out each branch
 # A grid branch runs down the middle of its channel from the band's edge to the macro end,
-# with repeaters at most 100 um apart. Every macro pin then gets a large buffer of its own
-# beside it, because one clock pin loads as much as about fifty registers.
+# with repeaters at most 100 um apart, and ends on the clock pins of its macros' gates.
 set branch_spacing 100.0
 set early_target 30.0
 proc chain_points {pins} {
@@ -300,18 +334,11 @@ proc chain_points {pins} {
     return $points
 }
 
-# Place a pin's own buffer
-# It stands 3 um off the macro edge that holds the pin.
-proc end_point {pin} {
-    lassign [pin_xy $pin] x y
-    set box [[$pin getInst] getBBox]
-    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    return [list [expr {$x + ($x > $centre ? 3.0 : -3.0)}] $y]
-}
-
 # Pick a tap for a branch
-# The tap is the trunk net within 150 um of the branch's start whose arrival, with the
-# branch's own delay and about 0.3 ps per micron of lead-in, best meets the target.
+# The tap is the trunk net within a radius of the branch's start whose arrival, with the
+# branch's own delay and about 0.3 ps per micron of lead-in, best meets the target. The
+# radius is 150 um, and 300 um where the near taps are all tried, because gate and end
+# buffer take about 70 ps and the far grid branches then need a tap nearer the root.
 proc tap_distance {net point} {
     lassign [pin_xy [net_driver $net]] x y
     return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -320,12 +347,12 @@ proc tap_distance {net point} {
 # Tap only the macro's own clock
 # A trunk of the other clock or behind a clock gate may lie as near, and would change what
 # clocks the macro.
-proc pick_tap {point target delay root} {
+proc pick_tap {point target delay root radius} {
     set best ""
     set best_cost 1e9
     foreach net $::trunk_nets {
         set distance [tap_distance $net $point]
-        if {$distance > 150.0 || $::trunk_root($net) ne $root} {
+        if {$distance > $radius || $::trunk_root($net) ne $root} {
             continue
         }
         set cost [expr {abs([arrival [net_driver $net]] + $delay + 0.3 * $distance - $target)}]
@@ -356,6 +383,17 @@ proc lead_in {start tap} {
     return $lead
 }
 
+# End a lead-in beside the gate
+# A branch without a channel chain would otherwise reach its gate over up to 100 um of wire
+# from the last lead-in repeater, which gave 46.7 ps at the gate's clock pin.
+proc branch_points {start tap chain} {
+    set lead [lead_in $start $tap]
+    if {[llength $chain] || ![llength $lead]} {
+        return [concat $lead $chain]
+    }
+    return [concat $lead [list $start]]
+}
+
 # Build a branch
 proc add_buffer {name cell point input} {
     lassign $point x y
@@ -378,9 +416,7 @@ proc build_branch {name pins points tap} {
         lappend cells $inst
     }
     foreach pin $pins {
-        set inst [add_buffer ${name}_[llength $cells] $::end_cell [end_point $pin] $input]
-        $pin connect [[$inst findITerm Y] getNet]
-        lappend cells $inst
+        $::gate_pin($pin) connect $input
     }
     return $cells
 }
@@ -398,17 +434,18 @@ proc remove_branch {cells} {
     }
 }
 
-# Hang the macros
-# A first branch guesses 30 ps a buffer; later tries take the delay measured on the last
-# one, and the branch nearest the target is kept. The macros aim 30 ps ahead of the
-# registers, which helps hold at their inputs and costs nothing on the read paths.
-set end_cell BUFx24$library_suffix
+# Hang the macro gates
+# A first branch guesses 30 ps a stage, gate and end buffer included; later tries take the
+# delay measured on the last one, and the branch nearest the target is kept. The target is
+# taken at the macro pin, so the gate's clock pin aims earlier by the delay of gate and end
+# buffer. The macros aim 30 ps ahead of the registers, which helps hold at their inputs and
+# costs nothing on the read paths.
 set target [expr {$register_mean - $early_target}]
 set branch 0
 foreach pins $groups {
     set chain [chain_points $pins]
     set start [expr {[llength $chain] ? [lindex $chain 0] : [end_point [lindex $pins 0]]}]
-    set delay [expr {30.0 * ([llength $chain] + 1)}]
+    set delay [expr {30.0 * ([llength $chain] + 2)}]
     set tried {}
     set root $macro_clock([lindex $pins 0])
     foreach pin $pins {
@@ -419,21 +456,29 @@ foreach pins $groups {
     }
     set best ""
     set best_miss 1e9
-    for {set round 0} {$round < 3} {incr round} {
-        set tap [pick_tap $start $target $delay $root]
+    for {set round 0} {$round < 4} {incr round} {
+        set tap [pick_tap $start $target $delay $root 150.0]
         if {$tap eq ""} {
             puts "Error: no trunk net near $start for [pin_name [lindex $pins 0]]"
             exit 1
         }
         if {$tap in $tried} {
+            set tap [pick_tap $start $target $delay $root 300.0]
+        }
+        if {$tap in $tried} {
             break
         }
         lappend tried $tap
-        set cells [build_branch clock_branch_$branch $pins [concat [lead_in $start $tap] $chain] $tap]
+        set cells [build_branch clock_branch_$branch $pins [branch_points $start $tap $chain] $tap]
         estimate_parasitics -placement
         set reached [arrival [lindex $pins 0]]
         set delay [expr {$reached - [arrival [net_driver $tap]] - 0.3 * [tap_distance $tap $start]}]
+        puts [format "cts: branch %d try %d tap %s at %.1f ps, %.0f um, reached %.1f ps, target %.1f ps" \
+            $branch $round [$tap getName] [arrival [net_driver $tap]] [tap_distance $tap $start] $reached $target]
         remove_branch $cells
+        foreach pin $pins {
+            $::gate_pin($pin) disconnect
+        }
         if {abs($reached - $target) < $best_miss} {
             set best $tap
             set best_miss [expr {abs($reached - $target)}]
@@ -442,10 +487,10 @@ foreach pins $groups {
             break
         }
     }
-    build_branch clock_branch_$branch $pins [concat [lead_in $start $best] $chain] $best
+    build_branch clock_branch_$branch $pins [branch_points $start $best $chain] $best
     estimate_parasitics -placement
     foreach pin $pins {
-        figure macro_arrival_ps "[plain_name [$pin getInst]] [format %.1f [arrival $pin]]"
+        figure macro_arrival_ps "[plain_name [$pin getInst]] gate [format %.1f [arrival $gate_pin($pin)]] pin [format %.1f [arrival $pin]]"
     }
     incr branch
 }
