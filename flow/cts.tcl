@@ -458,12 +458,12 @@ foreach pins $groups {
     set best_miss 1e9
     for {set round 0} {$round < 4} {incr round} {
         set tap [pick_tap $start $target $delay $root 150.0]
+        if {$tap eq "" || $tap in $tried} {
+            set tap [pick_tap $start $target $delay $root 300.0]
+        }
         if {$tap eq ""} {
             puts "Error: no trunk net near $start for [pin_name [lindex $pins 0]]"
             exit 1
-        }
-        if {$tap in $tried} {
-            set tap [pick_tap $start $target $delay $root 300.0]
         }
         if {$tap in $tried} {
             break

@@ -234,6 +234,39 @@ record_step repair_setup
 detailed_placement
 improve_placement
 
+# Buffer inputs that meet logic
+# The timing-driven placer may remap a port's first buffer into a gate, which then loads
+# the port directly (rpt_tready, beside a NOR2, in the first release 1.1 layout). Each
+# input but the clocks that reaches anything but a buffer or an inverter gets a buffer of
+# its own, kept from later repairs, since setup repair took the first such buffer out.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffer_cell BUFx4f_ASAP7_75t_[lindex [setting flavours] 0]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -buffer_name port_buffer]
+        [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+        incr port_buffers
+    }
+}
+figure port_buffers_added $port_buffers
+detailed_placement
+
 # Join the new cells to the supplies
 global_connect
 estimate_parasitics -placement
