@@ -139,6 +139,14 @@ $(FLOW)/place.png: $(FLOW)/place/place.def scripts/picture.tcl
 # Picture of the routed layout
 layout_picture: $(FLOW)/final.png
 
+# Shrink the layout picture for a run record (at most about 300 KB)
+# Usage: make record_picture RECORD_PICTURE=runs/NAME.png
+RECORD_PICTURE ?= build/flow/final_small.png
+.PHONY: record_picture
+record_picture: $(FLOW)/final.png
+	convert $< -resize x1100 -colors 128 $(RECORD_PICTURE)
+	@ls -l $(RECORD_PICTURE)
+
 $(FLOW)/final.png: $(FLOW)/final/$(design).def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/final_picture.log 2>&1 \

@@ -151,3 +151,58 @@ and the interface. A bench run is a run of the top-level testbench.
        only at a ``tlast`` on the last write, and discarded on a mismatch or
        an FE reset.
      - bench runs malformed and fe_reset
+
+Release 1.1 review
+==================
+
+The plan for release 1.1, which gates each macro's clock by its chip enable,
+was reviewed against the statement of work, the released specification, RTL,
+tree script and records. It found no fault in the port behaviour of a gated
+macro, at power-up, in shift or at either reset. Its four findings are
+numbered 12 to 15 within that review, apart from rows 12 to 16 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Half the macro power cannot be gated. The sign-off figure adds the
+       limits' macro power for the IR assumption (87.0 mW) to the clock-pin
+       energy (87.2 mW) and leakage (3.1 mW), and only the clock-pin part
+       depends on the clock.
+     - high
+     - The saving is stated against the clock-pin part alone, before and
+       after, with each macro's access duty.
+     - run records power-1 and power-2
+   * - 13
+     - A clock gate cannot drive the 25 fF macro clock pin within the 45 ps
+       transition limit at SS.
+     - high
+     - The gate stands before the tree's end buffer (branch, gate, end
+       buffer, pin), both within a few microns of the pin.
+     - run record route-5 (clock transition of every macro clock net at
+       SS), clock-trunk report of the same layout
+   * - 14
+     - The tree script would hang the macro pin on a trunk rooted on the
+       gate's output and balance the gate's clock pin as a register sink, 60
+       to 80 ps late for the read registers.
+     - high
+     - The script takes the gate's clock pin off the tree and hangs it on a
+       branch aimed so that the macro pin arrives where it did, earlier by
+       the delay of gate and end buffer.
+     - run record route-5 (each macro's clock arrival at SS against its
+       launch and capture registers, released layout and release 1.1)
+   * - 15
+     - The repair record's "about 300 pipeline data registers" of the grid
+       reader with an unneeded reset is not what the RTL holds. The data
+       fields of the broadcast pipeline have no reset.
+     - medium
+     - The item is dropped from release 1.1. The record and the README are
+       corrected from a count of the reset registers by field, and no RTL
+       changes.
+     - run record repair-1, section Correction

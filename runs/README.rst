@@ -161,6 +161,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 135,721
      - 66.7% (sign-off)
+   * - route-5
+     - cc2c801
+     - GDS; release 1.1 with the macro clock gates
+     - +20.0
+     - 0
+     - +23.2 (SS), +7.8 (FF)
+     - none at global route
+     - 0
+     - 137,071
+     - 66.5% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -176,5 +186,7 @@ checkout), ``release-2.rst`` (a release run with the hand-off views, not
 released), ``handoff-5.rst`` (the input checks at the load extremes),
 ``release-3.rst`` (the release run of 1.0.1), ``power-1.rst`` (power split
 of the release-3 layout, and the saving expected from gating the macro clocks),
+``route-5.rst`` (the release 1.1 layout, with the macro clocks judged before
+routing),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
