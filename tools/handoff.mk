@@ -125,8 +125,10 @@ $(HANDOFF_WORK)/compare_%.log: $(HANDOFF)/$(design)_%.lib $(HANDOFF)/$(design).v
 	  --log $(HANDOFF_WORK)/block_$*.log > $@.run 2>&1; status=$$?; cat $@.run; test $$status -eq 0 && mv $@.run $@
 
 # Show the comparison failing on a changed arc
-# A copy of the SS model has the setup of grid_tready 10 ps longer. The comparison reads the
-# block's figures of the last run and must fail on that port alone.
+# One copy of the SS model has the setup of grid_tready 10 ps longer. Another has the early
+# clock-to-output of rpt_tdata[37] 10 ps later at its 23.04 fF load index alone, which the
+# figures at 4 fF do not reach. The comparison reads the block's figures of the last run and
+# must fail on the changed port alone each time.
 test_handoff: $(HANDOFF_WORK)/compare_SS.log
 	python3 scripts/change_arc.py --liberty $(HANDOFF)/$(design)_SS.lib --pin grid_tready --timing-type setup_rising \
 	  --add-ps 10 --output $(HANDOFF_WORK)/changed_SS.lib
@@ -135,6 +137,14 @@ test_handoff: $(HANDOFF_WORK)/compare_SS.log
 	  test $$status -eq 1 && grep -q '^compare_timing_model: FAIL, grid_tready setup' $(HANDOFF_WORK)/changed_SS.log \
 	  && ! grep '^compare_timing_model: FAIL, [a-z]' $(HANDOFF_WORK)/changed_SS.log | grep -v grid_tready \
 	  && echo "handoff: the changed arc was found, as it must be"
+	python3 scripts/change_arc.py --liberty $(HANDOFF)/$(design)_SS.lib --pin 'rpt_tdata[37]' --timing-type rising_edge \
+	  --index-ff 23.04 --add-ps 10 --output $(HANDOFF_WORK)/changed_load_SS.lib
+	python3 scripts/compare_timing_model.py --model $(HANDOFF_WORK)/changed_load_SS.lib $(call handoff_compare,SS) --reuse \
+	  > $(HANDOFF_WORK)/changed_load_SS.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/changed_load_SS.log; \
+	  test $$status -eq 1 \
+	  && grep -q '^compare_timing_model: FAIL, rpt_tdata\[37\] clock_to_output_min fall at index 23.04 fF' $(HANDOFF_WORK)/changed_load_SS.log \
+	  && ! grep '^compare_timing_model: FAIL, [a-z]' $(HANDOFF_WORK)/changed_load_SS.log | grep -v 'rpt_tdata\[37\]' \
+	  && echo "handoff: the arc changed at one load index was found, as it must be"
 
 clean_handoff:
 	rm -rf $(HANDOFF)
