@@ -187,6 +187,6 @@ released), ``handoff-5.rst`` (the input checks at the load extremes),
 ``release-3.rst`` (the release run of 1.0.1), ``power-1.rst`` (power split
 of the release-3 layout, and the saving expected from gating the macro clocks),
 ``route-5.rst`` (the release 1.1 layout, with the macro clocks judged before
-routing),
+routing), ``handoff-6.rst`` (the clock-to-output tables at every load index),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
