@@ -186,6 +186,8 @@ checkout), ``release-2.rst`` (a release run with the hand-off views, not
 released), ``handoff-5.rst`` (the input checks at the load extremes),
 ``release-3.rst`` (the release run of 1.0.1), ``power-1.rst`` (power split
 of the release-3 layout, and the saving expected from gating the macro clocks),
+``power-2.rst`` (power and IR drop of the release 1.1 layout with gated macro
+clocks),
 ``route-5.rst`` (the release 1.1 layout, with the macro clocks judged before
 routing), ``handoff-6.rst`` (the clock-to-output tables at every load index),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``

@@ -194,8 +194,8 @@ def read_activity(path):
     return activity
 
 
-def read_instances(path, macro_cells, tree_prefixes):
-    """Sum the instance power by class and keep the macro and clock-tree rows."""
+def read_instances(path, macro_cells, tree_prefixes, tree_suffixes=()):
+    """Sum the instance power by class and keep the macro, clock-tree and clock-gate rows."""
     sums = {kind: [0.0, 0.0, 0.0, 0.0] for kind in ("macro", "tree", "gate", "rest")}
     counts = Counter()
     kept = {}
@@ -214,7 +214,7 @@ def read_instances(path, macro_cells, tree_prefixes):
             name, cell = fields[0], fields[1]
             if cell in macro_cells:
                 kind = "macro"
-            elif name.startswith(tree_prefixes):
+            elif name.startswith(tree_prefixes) or name.endswith(tree_suffixes):
                 kind = "tree"
             elif cell.startswith("ICG"):
                 kind = "gate"
@@ -223,7 +223,7 @@ def read_instances(path, macro_cells, tree_prefixes):
             counts[kind] += 1
             for index in range(4):
                 sums[kind][index] += figures[index]
-            if kind in ("macro", "tree"):
+            if kind != "rest":
                 kept[name] = (cell, figures)
     return sums, counts, kept
 
@@ -250,51 +250,47 @@ def read_clock_drivers(path, macros, tree_prefixes):
     return {name: drivers[clock_nets[name]] for name in macros}
 
 
+def read_gated_clocks(path, macros, gate_suffix, end_suffix):
+    """Check that each macro's clk pin hangs on its own gate and end buffer."""
+    text = read_text(path)
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+    pins = {}
+    for cell, name, body in statement.findall(text):
+        name = name.lstrip("\\")
+        if name in macros or name.endswith((gate_suffix, end_suffix)):
+            connections = re.findall(r"\.(\w+)\(\s*(\\?\S+?)\s*\)", body)
+            pins[name] = (cell, {pin: net.lstrip("\\") for pin, net in connections})
+
+    clocks = {}
+    for name in macros:
+        wrapper = name.rsplit(".", 1)[0]
+        gate, end_buffer = wrapper + gate_suffix, wrapper + end_suffix
+        if gate not in pins or end_buffer not in pins:
+            raise InputError(f"{path} has no {gate} or no {end_buffer}")
+        clock_net = pins[name][1].get("clk")
+        if clock_net is None or pins[end_buffer][1].get("Y") != clock_net:
+            raise InputError(f"{path}: the clk pin of {name} is not driven by {end_buffer}")
+        if pins[gate][1].get("GCLK") != pins[end_buffer][1].get("A"):
+            raise InputError(f"{path}: {end_buffer} is not driven by the GCLK pin of {gate}")
+        clocks[name] = (gate, end_buffer)
+    return clocks
+
+
 def mw(watts):
     return f"{watts * 1e3:.3f}"
 
 
-def run(arguments):
+def print_summary(summary):
+    for label, value in summary:
+        print(f"{label}\t{mw(value)}")
+
+
+def split_ungated(arguments, activity, sums, kept, macros, clock_energy, fixed):
+    """Split the power of a layout with ungated macro clocks and estimate the gating."""
     tree_prefixes = tuple(arguments.tree_prefix)
     clock_slew = arguments.clock_slew_ps * 1e-12
-
-    # Check every input before the long reads
-    for path in [arguments.limits, arguments.instances, arguments.activity, arguments.netlist,
-                 arguments.gate_lib, *arguments.macro_lib]:
-        if not os.path.isfile(path):
-            raise InputError(f"no file {path}")
-
-    # Read the fixed macro power
-    print(f"power_split: reading {arguments.limits}", flush=True)
-    with open(arguments.limits, "rb") as handle:
-        fixed_mw = tomllib.load(handle).get("power", {}).get("macro_mw")
-    if not fixed_mw:
-        raise InputError(f"{arguments.limits} has no [power] macro_mw")
-
-    # Read the Liberty of the macros and of the clock gate
-    clock_energy = {}
-    for path in arguments.macro_lib:
-        print(f"power_split: reading {path}", flush=True)
-        name, energy = read_macro_lib(path, clock_slew)
-        clock_energy[name] = energy
-        print(f"power_split: {name} clock pin {energy * 1e12:.3f} pJ a transition, with no condition", flush=True)
-    for name in clock_energy:
-        if name not in fixed_mw:
-            raise InputError(f"{arguments.limits} gives no macro_mw for {name}")
     print(f"power_split: reading {arguments.gate_cell} from {arguments.gate_lib}", flush=True)
     gate = read_gate_lib(arguments.gate_lib, arguments.gate_cell, clock_slew)
-
-    # Read the activity and the instance power
-    print(f"power_split: reading {arguments.activity}", flush=True)
-    activity = read_activity(arguments.activity)
-    print(f"power_split: {len(activity):,} pins with activity", flush=True)
-    print(f"power_split: reading {arguments.instances}", flush=True)
-    sums, counts, kept = read_instances(arguments.instances, set(clock_energy), tree_prefixes)
-    macros = sorted(name for name, (cell, _) in kept.items() if cell in clock_energy)
-    if not macros:
-        raise InputError(f"{arguments.instances} has no instance of {sorted(clock_energy)}")
-    print(f"power_split: {counts['macro']} macros, {counts['tree']:,} clock-tree cells, "
-          f"{counts['gate']} clock gates, {counts['rest']:,} other rows", flush=True)
 
     # Find the end buffer of each macro
     print(f"power_split: reading {arguments.netlist}", flush=True)
@@ -304,10 +300,6 @@ def run(arguments):
     rows = []
     for name in macros:
         cell, (internal, switching, leakage, _) = kept[name]
-        if f"{name}.ce_in" not in activity:
-            raise InputError(f"{arguments.activity} has no ce_in activity for {name}")
-        if f"{name}.clk" not in activity:
-            raise InputError(f"{arguments.activity} has no clk activity for {name}")
         duty = activity[f"{name}.ce_in"][1]
         toggles = activity[f"{name}.clk"][0]
         cycles = toggles / 2.0
@@ -338,13 +330,14 @@ def run(arguments):
 
     # Print the summary
     total = sum(sum(values[:3]) for values in sums.values())
-    fixed = sum(fixed_mw[row["cell"]] for row in rows) * 1e-3
     clock_pins = sum(row["clock_pin"] for row in rows)
     after = sum(row["clock_pin"] * row["duty"] for row in rows)
     target = arguments.target_share * clock_pins
-    end_buffer_total = sum(row["buffer"] for row in rows)
+    end_buffer_names = {row["buffer_name"] for row in rows}
+    branch_total = sum(sum(figures[:3]) for name, (_, figures) in kept.items()
+                       if name.startswith(arguments.branch_prefix) and name not in end_buffer_names)
     print("\npart\tmw")
-    summary = [
+    print_summary([
         ("instances", total),
         ("fixed macro part", fixed),
         ("figure", total + fixed),
@@ -353,29 +346,168 @@ def run(arguments):
         ("macro switching", sum(row["switching"] for row in rows)),
         ("macro leakage", sum(row["leakage"] for row in rows)),
         ("clock-tree buffers", sum(sums["tree"][:3])),
-        ("of which macro end buffers", end_buffer_total),
+        ("of which macro end buffers", sum(row["buffer"] for row in rows)),
+        ("of which branch buffers", branch_total),
         ("clock gates", sum(sums["gate"][:3])),
         ("other cells", sum(sums["rest"][:3])),
-    ]
-    for label, value in summary:
-        print(f"{label}\t{mw(value)}")
+    ])
 
     print("\ngating\tmw")
-    gating = [
+    print_summary([
         ("clock pins saved", sum(row["clock_pin"] * (1.0 - row["duty"]) for row in rows)),
         ("end buffers saved", sum(row["buffer"] * (1.0 - row["duty"]) for row in rows)),
         ("new clock gates", sum(row["gate"] for row in rows)),
         ("net saving", sum(row["saving"] for row in rows)),
         ("clock pins after gating", after),
         ("target", target),
-    ]
-    for label, value in gating:
-        print(f"{label}\t{mw(value)}")
+    ])
     verdict = "meets" if after <= target else "misses"
     print(f"\npower_split: {len(rows)} macros, figure {mw(total + fixed)} mW, gating saves "
           f"{mw(sum(row['saving'] for row in rows))} mW and {verdict} the target "
           f"({mw(after)} against {mw(target)} mW)")
     return 0
+
+
+def split_gated(arguments, activity, sums, kept, macros, clock_energy, fixed):
+    """Split the power of a layout whose macro clocks are gated by their chip enables."""
+    if arguments.clock not in activity:
+        raise InputError(f"{arguments.activity} has no activity for the clock {arguments.clock}")
+    clock_toggles = activity[arguments.clock][0]
+    print(f"power_split: {arguments.clock} toggles {clock_toggles:.5g} times a second "
+          f"({clock_toggles / 2e9:.4f} GHz)", flush=True)
+
+    # Check the gate and end buffer of each macro
+    print(f"power_split: reading {arguments.netlist}", flush=True)
+    clocks = read_gated_clocks(arguments.netlist, set(macros), arguments.gate_suffix, arguments.end_suffix)
+    for gate, end_buffer in clocks.values():
+        if gate not in kept or end_buffer not in kept:
+            raise InputError(f"{arguments.instances} has no row for {gate} or {end_buffer}")
+
+    # Split each macro and compare its clock toggles with its duty
+    rows = []
+    for name in macros:
+        cell, (internal, switching, leakage, _) = kept[name]
+        duty = activity[f"{name}.ce_in"][1]
+        toggles = activity[f"{name}.clk"][0]
+        expected = clock_toggles * duty
+        ratio = toggles / expected if expected > 0.0 else float("inf") if toggles > 0.0 else 1.0
+        gate, end_buffer = clocks[name]
+        clock_pin = clock_energy[cell] * toggles
+        rows.append({
+            "name": name, "cell": cell, "duty": duty, "toggles": toggles, "expected": expected,
+            "ratio": ratio, "clock_pin": clock_pin, "ungated": clock_energy[cell] * clock_toggles,
+            "other_internal": internal - clock_pin, "switching": switching, "leakage": leakage,
+            "gate": sum(kept[gate][1][:3]), "end_buffer": sum(kept[end_buffer][1][:3]),
+        })
+
+    # Print the table per macro
+    print("\ninstance\tcell\tduty\tclk_toggles_per_s\texpected_per_s\tratio\tclock_pin_mw"
+          "\tother_internal_mw\tswitching_mw\tleakage_mw\tgate_mw\tend_buffer_mw")
+    for row in rows:
+        print(f"{row['name']}\t{row['cell']}\t{row['duty']:.5f}\t{row['toggles']:.5g}\t{row['expected']:.5g}"
+              f"\t{row['ratio']:.4f}\t{mw(row['clock_pin'])}\t{mw(row['other_internal'])}"
+              f"\t{mw(row['switching'])}\t{mw(row['leakage'])}\t{mw(row['gate'])}\t{mw(row['end_buffer'])}")
+
+    # Print the summary
+    total = sum(sum(values[:3]) for values in sums.values())
+    clock_pins = sum(row["clock_pin"] for row in rows)
+    target = arguments.target_share * sum(row["ungated"] for row in rows)
+    end_buffers = {end_buffer for _, end_buffer in clocks.values()}
+    branch_total = sum(sum(figures[:3]) for name, (_, figures) in kept.items()
+                       if name.startswith(arguments.branch_prefix) and name not in end_buffers)
+    print("\npart\tmw")
+    print_summary([
+        ("instances", total),
+        ("fixed macro part", fixed),
+        ("figure", total + fixed),
+        ("macro clock pins", clock_pins),
+        ("macro other internal", sum(row["other_internal"] for row in rows)),
+        ("macro switching", sum(row["switching"] for row in rows)),
+        ("macro leakage", sum(row["leakage"] for row in rows)),
+        ("clock-tree buffers", sum(sums["tree"][:3])),
+        ("of which macro end buffers", sum(row["end_buffer"] for row in rows)),
+        ("of which branch buffers", branch_total),
+        ("clock gates", sum(sums["gate"][:3])),
+        ("of which macro gates", sum(row["gate"] for row in rows)),
+        ("other cells", sum(sums["rest"][:3])),
+    ])
+
+    print("\ngating\tmw")
+    print_summary([
+        ("clock pins without gating", sum(row["ungated"] for row in rows)),
+        ("clock pins expected from duty", sum(row["ungated"] * row["duty"] for row in rows)),
+        ("clock pins", clock_pins),
+        ("target", target),
+    ])
+
+    # Fail on a clock pin that does not follow its chip enable
+    off = [row for row in rows if abs(row["ratio"] - 1.0) > arguments.toggle_tolerance]
+    for row in off:
+        print(f"power_split: {row['name']} clk toggles {row['toggles']:.5g} times a second, against "
+              f"{row['expected']:.5g} from {arguments.clock} at duty {row['duty']:.5f}")
+    verdict = "meets" if clock_pins <= target else "misses"
+    print(f"\npower_split: {len(rows)} gated macros, figure {mw(total + fixed)} mW, clock pins "
+          f"{mw(clock_pins)} mW {verdict} the target of {mw(target)} mW, "
+          f"{len(rows) - len(off)} of {len(rows)} clk pins within {arguments.toggle_tolerance:.0%} "
+          f"of {arguments.clock} times duty")
+    if off:
+        print(f"power_split: FAIL, the clk toggles of {len(off)} of {len(rows)} macros do not follow their duty")
+        return 1
+    return 0
+
+
+def run(arguments):
+    tree_suffixes = (arguments.end_suffix,) if arguments.gated else ()
+    if not arguments.gated and not arguments.gate_lib:
+        raise InputError("--gate-lib is needed to estimate the gating of an ungated layout")
+
+    # Check every input before the long reads
+    paths = [arguments.limits, arguments.instances, arguments.activity, arguments.netlist, *arguments.macro_lib]
+    for path in paths + ([] if arguments.gated else [arguments.gate_lib]):
+        if not os.path.isfile(path):
+            raise InputError(f"no file {path}")
+
+    # Read the fixed macro power
+    print(f"power_split: reading {arguments.limits}", flush=True)
+    with open(arguments.limits, "rb") as handle:
+        fixed_mw = tomllib.load(handle).get("power", {}).get("macro_mw")
+    if not fixed_mw:
+        raise InputError(f"{arguments.limits} has no [power] macro_mw")
+
+    # Read the Liberty of the macros
+    clock_energy = {}
+    for path in arguments.macro_lib:
+        print(f"power_split: reading {path}", flush=True)
+        name, energy = read_macro_lib(path, arguments.clock_slew_ps * 1e-12)
+        clock_energy[name] = energy
+        print(f"power_split: {name} clock pin {energy * 1e12:.3f} pJ a transition, with no condition", flush=True)
+    for name in clock_energy:
+        if name not in fixed_mw:
+            raise InputError(f"{arguments.limits} gives no macro_mw for {name}")
+
+    # Read the activity and the instance power
+    print(f"power_split: reading {arguments.activity}", flush=True)
+    activity = read_activity(arguments.activity)
+    print(f"power_split: {len(activity):,} pins with activity", flush=True)
+    print(f"power_split: reading {arguments.instances}", flush=True)
+    sums, counts, kept = read_instances(arguments.instances, set(clock_energy),
+                                        tuple(arguments.tree_prefix), tree_suffixes)
+    macros = sorted(name for name, (cell, _) in kept.items() if cell in clock_energy)
+    if not macros:
+        raise InputError(f"{arguments.instances} has no instance of {sorted(clock_energy)}")
+    print(f"power_split: {counts['macro']} macros, {counts['tree']:,} clock-tree cells, "
+          f"{counts['gate']} clock gates, {counts['rest']:,} other rows", flush=True)
+
+    # Check the activity of every macro's chip enable and clock
+    for name in macros:
+        if f"{name}.ce_in" not in activity:
+            raise InputError(f"{arguments.activity} has no ce_in activity for {name}")
+        if f"{name}.clk" not in activity:
+            raise InputError(f"{arguments.activity} has no clk activity for {name}")
+
+    fixed = sum(fixed_mw[kept[name][0]] for name in macros) * 1e-3
+    split = split_gated if arguments.gated else split_ungated
+    return split(arguments, activity, sums, kept, macros, clock_energy, fixed)
 
 
 def main():
@@ -385,11 +517,20 @@ def main():
     parser.add_argument("--limits", default="signoff/griffon_csd.limits.toml", help="locked limits")
     parser.add_argument("--macro-lib", nargs="+", required=True, help="Liberty of the macros as the power run read it")
     parser.add_argument("--netlist", required=True, help="Verilog netlist of the same layout")
-    parser.add_argument("--gate-lib", required=True, help="TT Liberty with the clock gate")
+    parser.add_argument("--gated", action="store_true",
+                        help="split a layout whose macro clocks are gated, instead of estimating the gating")
+    parser.add_argument("--gate-lib", help="TT Liberty with the clock gate, for the estimate")
     parser.add_argument("--gate-cell", default="ICGx1_ASAP7_75t_L", help="clock gate added at each macro")
     parser.add_argument("--clock-slew-ps", type=float, default=25.0, help="clock transition at TT")
     parser.add_argument("--tree-prefix", nargs="+", default=["clkbuf_", "clock_branch_"],
                         help="name prefixes of the clock-tree buffers")
+    parser.add_argument("--branch-prefix", default="clock_branch_", help="name prefix of the branch buffers")
+    parser.add_argument("--gate-suffix", default=".macro_gate.gate", help="name of a macro gate in its wrapper")
+    parser.add_argument("--end-suffix", default=".macro_gate.gate_end",
+                        help="name of the end buffer behind a macro gate in its wrapper")
+    parser.add_argument("--clock", default="clk_core", help="clock port of the macros")
+    parser.add_argument("--toggle-tolerance", type=float, default=0.02,
+                        help="allowed relative gap between a gated clk pin's toggles and the clock's times the duty")
     parser.add_argument("--target-share", type=float, default=0.25,
                         help="share of the clock-pin power left after gating, as the target")
     arguments = parser.parse_args()
