@@ -137,14 +137,17 @@ test_handoff: $(HANDOFF_WORK)/compare_SS.log
 	  test $$status -eq 1 && grep -q '^compare_timing_model: FAIL, grid_tready setup' $(HANDOFF_WORK)/changed_SS.log \
 	  && ! grep '^compare_timing_model: FAIL, [a-z]' $(HANDOFF_WORK)/changed_SS.log | grep -v grid_tready \
 	  && echo "handoff: the changed arc was found, as it must be"
-	python3 scripts/change_arc.py --liberty $(HANDOFF)/$(design)_SS.lib --pin 'rpt_tdata[37]' --timing-type rising_edge \
-	  --index-ff 23.04 --add-ps 10 --output $(HANDOFF_WORK)/changed_load_SS.lib
-	python3 scripts/compare_timing_model.py --model $(HANDOFF_WORK)/changed_load_SS.lib $(call handoff_compare,SS) --reuse \
+	index=$$(awk -F'\t' '$$1 == "rpt_tdata[37]" && $$3 == "clock_to_output_min" && $$4 == "fall" && $$6 > 0 && $$7 > 1 && $$14 == "yes" { found = $$7 } END { print found }' \
+	  $(HANDOFF_WORK)/compare_SS.tsv); \
+	  test -n "$$index" || { echo "handoff: no judged load index above 1 fF for rpt_tdata[37]"; exit 1; }; \
+	  python3 scripts/change_arc.py --liberty $(HANDOFF)/$(design)_SS.lib --pin 'rpt_tdata[37]' --timing-type rising_edge \
+	  --index-ff $$index --add-ps 10 --output $(HANDOFF_WORK)/changed_load_SS.lib || exit 1; \
+	  python3 scripts/compare_timing_model.py --model $(HANDOFF_WORK)/changed_load_SS.lib $(call handoff_compare,SS) --reuse \
 	  > $(HANDOFF_WORK)/changed_load_SS.log 2>&1; status=$$?; cat $(HANDOFF_WORK)/changed_load_SS.log; \
 	  test $$status -eq 1 \
-	  && grep -q '^compare_timing_model: FAIL, rpt_tdata\[37\] clock_to_output_min fall at index 23.04 fF' $(HANDOFF_WORK)/changed_load_SS.log \
+	  && grep -q "^compare_timing_model: FAIL, rpt_tdata\[37\] clock_to_output_min fall at index $$index fF" $(HANDOFF_WORK)/changed_load_SS.log \
 	  && ! grep '^compare_timing_model: FAIL, [a-z]' $(HANDOFF_WORK)/changed_load_SS.log | grep -v 'rpt_tdata\[37\]' \
-	  && echo "handoff: the arc changed at one load index was found, as it must be"
+	  && echo "handoff: the arc changed at load index $$index fF was found, as it must be"
 
 clean_handoff:
 	rm -rf $(HANDOFF)
