@@ -190,5 +190,8 @@ of the release-3 layout, and the saving expected from gating the macro clocks),
 clocks),
 ``route-5.rst`` (the release 1.1 layout, with the macro clocks judged before
 routing), ``handoff-6.rst`` (the clock-to-output tables at every load index),
+``handoff-7.rst`` (the hand-off
+views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
+1.1),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
