@@ -10,7 +10,9 @@ from the sign-off power and IR run of the route-5 layout (commit cc2c801),
 ``signoff --only power,ir``, read by ``scripts/power_split.py --gated``. The
 figures before the change are those of power-1, from release run release-3
 (commit 3921ec7, the layout of signoff-4). The IR check of this run fails on
-VSS by 0.02 percentage points (see IR drop below).
+VSS by 0.02 percentage points (see IR drop below). The full sign-off run
+signoff-5, from a clean checkout of the same commit, gave the same power
+(129.76 mW) and IR drop (2.20% on VDD, 2.52% on VSS).
 
 Split
 =====
