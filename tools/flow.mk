@@ -19,20 +19,29 @@ define synthesize
 	$(timed) $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@$(SYNTH_TOOL) ref --top $(design) $(if $(NUM_LANES),-G NUM_LANES=$(NUM_LANES)) \
 	  $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(@D)/reference.findings -o $(@D)/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1 \
+	  --findings $(@D)/reference.findings -o $(@D)/reference.v $(SYNTH_SOURCES) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
+	@$(SYNTH_TOOL) ref --top clock_gate $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --findings $(@D)/gate_reference.findings -o $(@D)/gate_reference.v rtl/clock_gate.sv \
+	  > $(@D)/gate_reference.log 2>&1 || { tail -20 $(@D)/gate_reference.log; exit 1; }
 endef
 
 # Equivalence
-# The proof has two steps, and the last netlist counts as proved only if both pass. The RTL
-# step compares the reference with the synthesized netlist, with free registers and the
-# synthesis hints. The layout step compares the synthesized netlist with the last one
-# register by register, since the layout keeps every register name. The RTL straight
-# against the routed netlist had no answer within 900 s, where the RTL step took 8 minutes.
+# The proof has three steps, and the last netlist counts as proved only if all pass. The
+# layout step compares the synthesized netlist with the last one register by register,
+# since the layout keeps every register name. The gate step proves the RTL's clock_gate
+# equal to the gate cell that synthesis puts in its place. The RTL step compares the
+# reference, written from the RTL with that cell for clock_gate, with the synthesized
+# netlist, with free registers and the synthesis hints. The RTL straight against the routed
+# netlist had no answer within 900 s. With the RTL's own clock_gate in the reference, the
+# RTL step took 4 minutes on release 1.0.1; once the macros had gates (release 1.1) it found
+# no pairing of the 421 gate latches with the cells within 1,800 s. With the cell it took
+# 18 s.
 EQUIV_DIR = $(realpath build)/flow/equivalence
 EQUIV_THREADS = 8
 EQUIV_RTL_BUDGET_S = 1200
 EQUIV_LAYOUT_BUDGET_S = 600
+EQUIV_GATE_BUDGET_S = 120
 EQUIV_MEMORY_GB = 8
 
 # Hold both resets low for longer than the 16 clk_fe cycles of the minimum reset, so that
@@ -88,6 +97,35 @@ define write_layout_job
 	} > $(1)/job.yaml
 endef
 
+# Write the gate step's job into a folder
+# The gate has one clock and no reset; its test enable stays free.
+define write_gate_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "verilog_design1_top: 'clock_gate'"; \
+	  echo "verilog_design2_top: 'clock_gate'"; \
+	  echo "liberty_files: $(equivalence_libs)"; \
+	  echo "clock: [clk]"; \
+	  echo "control_rule: off"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'"; \
+	  echo "threads: 2"; \
+	  echo "budget_wall_s: $(EQUIV_GATE_BUDGET_S)"; \
+	  echo "budget_rss_gb: $(EQUIV_MEMORY_GB)"; \
+	} > $(1)/job.yaml
+endef
+
+# Put the gate step's inputs into a folder: NETLIST FOLDER
+define gate_inputs
+	mkdir -p $(2)/in && cp $(FLOW)/synth/gate_reference.v $(2)/in/reference.v \
+	  && cp $(FLOW)/synth/gate_reference.v.boxes $(2)/in/reference.v.boxes \
+	  && cp $(1) $(2)/in/netlist.v
+endef
+
 # Run the checker in a folder and print its verdict and time
 # The status is left in the folder's status file, so that a caller can judge it.
 define run_equivalence
@@ -103,14 +141,19 @@ endef
 # The short layout step runs first, so that a fault of the layout shows within a minute.
 .PHONY: equivalence test_equivalence
 equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
-	@rm -rf $(EQUIV_DIR)/layout $(EQUIV_DIR)/rtl && mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/rtl/in
+	@rm -rf $(EQUIV_DIR)/layout $(EQUIV_DIR)/gate $(EQUIV_DIR)/rtl && mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/rtl/in
 	@echo "equivalence: $(FLOW)/synth/$(design).v against $(LAST_NETLIST)"
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
 	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out > $(EQUIV_DIR)/layout/in/netlist.v
 	@$(call write_layout_job,$(EQUIV_DIR)/layout)
 	@$(call run_equivalence,$(EQUIV_DIR)/layout,layout step)
 	@test "$$(cat $(EQUIV_DIR)/layout/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
-	@echo "equivalence: the RTL against $(FLOW)/synth/$(design).v"
+	@echo "equivalence: rtl/clock_gate.sv against tools/clock_gate.v"
+	@$(call gate_inputs,tools/clock_gate.v,$(EQUIV_DIR)/gate)
+	@$(call write_gate_job,$(EQUIV_DIR)/gate)
+	@$(call run_equivalence,$(EQUIV_DIR)/gate,gate step)
+	@test "$$(cat $(EQUIV_DIR)/gate/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
+	@echo "equivalence: the RTL, with the gate cell for clock_gate, against $(FLOW)/synth/$(design).v"
 	@cp $(FLOW)/synth/reference.v $(FLOW)/synth/reference.v.boxes $(EQUIV_DIR)/rtl/in/
 	@cp -r $(FLOW)/synth/stages $(EQUIV_DIR)/rtl/in/stages
 	@cp $(EQUIV_DIR)/layout/in/synthesized.v $(EQUIV_DIR)/rtl/in/netlist.v
@@ -119,10 +162,12 @@ equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@test "$$(cat $(EQUIV_DIR)/rtl/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
 	@echo "equivalence: proved"
 
-# Show that the layout step fails on a bad netlist
-# The copy of the last netlist has its first AND2 gate made an OR2. The checker must call
-# it not equivalent (exit 1), and any other end fails the target.
+# Show that the layout and gate steps fail on bad inputs
+# The copy of the last netlist has its first AND2 gate made an OR2, and the copy of the gate
+# cell has its enable tied high. The checker must call each not equivalent (exit 1), and any
+# other end fails the target.
 EQUIV_BAD_DIR = $(EQUIV_DIR)/bad
+EQUIV_BAD_GATE_DIR = $(EQUIV_DIR)/bad_gate
 
 test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
@@ -134,6 +179,15 @@ test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@test "$$(cat $(EQUIV_BAD_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_DIR)/run.log \
 	  || { echo "equivalence: the bad netlist was not found unequal"; exit 1; }
 	@echo "equivalence: the bad netlist was found unequal, as it must be"
+	@rm -rf $(EQUIV_BAD_GATE_DIR) && mkdir -p $(EQUIV_BAD_GATE_DIR)
+	@sed 's/\.ENA(en)/.ENA(1'"'"'b1)/' tools/clock_gate.v > $(EQUIV_BAD_GATE_DIR)/clock_gate.v
+	@grep -q "ENA(1'b1)" $(EQUIV_BAD_GATE_DIR)/clock_gate.v
+	@$(call gate_inputs,$(EQUIV_BAD_GATE_DIR)/clock_gate.v,$(EQUIV_BAD_GATE_DIR))
+	@$(call write_gate_job,$(EQUIV_BAD_GATE_DIR))
+	@$(call run_equivalence,$(EQUIV_BAD_GATE_DIR),bad gate)
+	@test "$$(cat $(EQUIV_BAD_GATE_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_GATE_DIR)/run.log \
+	  || { echo "equivalence: the bad gate was not found unequal"; exit 1; }
+	@echo "equivalence: the bad gate was found unequal, as it must be"
 
 # Layout
 # run_layout SCRIPT LOG THREADS
