@@ -41,6 +41,74 @@ add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pair_pit
     -offset [expr {$margin + $width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset
 
+# Line the band's edges
+# pdngen cuts every core strap that enters a macro's halo. The pairs nearest the two grid
+# rows fall in it, so the rows beside each row of macros hung on M3 ties up to 11 um long,
+# and there the drop peaked (VSS 2.52% in signoff-5, at the north edge of the band). One
+# more pair runs along each edge, outside the halo, with the net whose nearest whole strap
+# lies farther from the edge next to it.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+set south_edge $core_y0
+set north_edge $core_y1
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne [setting grid_macro]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {$y1 < $core_middle} {
+        set south_edge [expr {max($south_edge, $y1)}]
+    } else {
+        set north_edge [expr {min($north_edge, $y0)}]
+    }
+}
+set halo [setting floorplan_halo]
+set clearance [setting pdn_band_clearance]
+set first_y [expr {$core_y0 + $margin + $width / 2}]
+set centres {}
+for {set step 0} {$step <= $steps} {incr step} {
+    set y [expr {$first_y + $step * $pair_pitch}]
+    lappend centres [list GROUND $y] [list POWER [expr {$y + $width + $gap}]]
+}
+# The distance from an edge to the nearest whole strap of a net
+proc edge_distance {centres net edge sign low high width} {
+    set best Inf
+    foreach centre $centres {
+        lassign $centre kind y
+        if {$kind ne $net || $y - $width / 2 < $low || $y + $width / 2 > $high} {
+            continue
+        }
+        set best [expr {min($best, $sign * ($y - $edge))}]
+    }
+    return $best
+}
+set low [expr {$south_edge + $halo}]
+set high [expr {$north_edge - $halo}]
+foreach {edge sign} [list $south_edge 1 $north_edge -1] {
+    set near_y [expr {$edge + $sign * ($halo + $clearance + $width / 2)}]
+    set far_y [expr {$near_y + $sign * ($width + $gap)}]
+    set ground [edge_distance $centres GROUND $edge $sign $low $high $width]
+    set power [edge_distance $centres POWER $edge $sign $low $high $width]
+    set near [expr {$ground >= $power ? "GROUND" : "POWER"}]
+    foreach centre $centres {
+        set y [lindex $centre 1]
+        if {abs($y - $far_y) < $width + $gap} {
+            puts "Error: the band-edge strap at [format %.3f $far_y] um comes within the pair gap of the strap at [format %.3f $y] um"
+            exit 1
+        }
+    }
+    set bottom_y [expr {min($near_y, $far_y)}]
+    set starts [expr {$bottom_y == $near_y ? $near : ($near eq "GROUND" ? "POWER" : "GROUND")}]
+    set bottom_y [expr {round($bottom_y / $grid) * $grid}]
+    add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pair_pitch \
+        -offset [expr {$bottom_y - $core_y0}] -number_of_straps 1 -starts_with $starts
+    figure band_edge_pair "[format %.3f $edge] $starts [format %.3f $bottom_y]"
+}
+
 # Join the layers
 # The deck wants a wider cut pitch than pdngen's default arrays above M6 (V6 spacing, and
 # M8 to M9), so every stack above M3 gets an explicit pitch.
