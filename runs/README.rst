@@ -171,6 +171,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 137,071
      - 66.5% after the clock tree
+   * - route-6
+     - a99a62e
+     - GDS; release 1.1 with strap pairs along the band's edges
+     - +7.6
+     - 0
+     - +24.8 (SS), +9.4 (FF)
+     - none at global route
+     - 0
+     - 140,642
+     - 66.6% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -192,6 +202,7 @@ clocks),
 routing), ``handoff-6.rst`` (the clock-to-output tables at every load index),
 ``handoff-7.rst`` (the hand-off
 views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
-1.1),
+1.1), ``route-6.rst`` (the burn-down of signoff-5: the VSS drop and the
+equivalence steps),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.

@@ -17,12 +17,21 @@ the sign-off command on the same layout. It ended::
 The command wrote its figures to ``runs/signoff.csv``, which this record
 brings into the repository. The clean checkout built the route-5 layout again:
 its final DEF equals that of the working build byte for byte. The project's
-own checks passed in the same command, each with its bad-input test: grade,
-floorplan and scan, routed layout, clock trunks (913 nets, none over 10 um
-below M6, the 24 nets between macro gate and end buffer among them), SLVT
-share (15.67% of instances), port register clocks, scan shift through all 12
-chains and four-state reset at gate level with the new gates, and equivalence
-in both steps.
+own checks ran in the same command. Grade, floorplan and scan, routed layout,
+clock trunks (913 nets, none over 10 um below M6, the 24 nets between macro
+gate and end buffer among them), SLVT share (15.67% of instances), port
+register clocks, and scan shift through all 12 chains and four-state reset at
+gate level with the new gates passed, each with its bad-input test.
+``make equivalence`` failed: its layout step passed (5.9 s), but its RTL step
+ended with no answer at its 1,200 s budget (exit 2, no pairing of the gate
+latches found), and ``test_equivalence`` passed.
+
+Correction (written after the run): the first version of this record said that
+equivalence passed in both steps. That was wrong; the command's log shows the
+RTL step's exit 2 and ``make: *** [Makefile:367: signoff] Error 1``, which was
+missed when the record was written. CI failed on the same step. The fix and
+its figures are in the record of run route-6. The sign-off command's own
+``equiv`` check, which is not the project's, passed in this run.
 
 Results
 =======
@@ -40,6 +49,11 @@ failed VSS by 0.02 points. Not applicable, with the command's reasons:
 
 Burn-down
 =========
+
+The burn-down was finished after this record was first written, in the
+record of run route-6: the VSS drop (strap pairs along the band's edges, VSS
+2.06%) and the project's equivalence check (the RTL step through the gate
+cell). The rest of this section is as first written.
 
 The one failure is the VSS drop, and it is not fixed. One trial was made in a
 scratch build from the flow's power grid stage: the M3 ties between the rails
