@@ -203,6 +203,8 @@ routing), ``handoff-6.rst`` (the clock-to-output tables at every load index),
 ``handoff-7.rst`` (the hand-off
 views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
 1.1), ``route-6.rst`` (the burn-down of signoff-5: the VSS drop and the
-equivalence steps),
+equivalence steps), ``handoff-8.rst`` (the hand-off views of the route-6
+layout), ``signoff-6.rst`` (clean-checkout sign-off of release 1.1 that
+passed),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
