@@ -205,6 +205,6 @@ views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
 1.1), ``route-6.rst`` (the burn-down of signoff-5: the VSS drop and the
 equivalence steps), ``handoff-8.rst`` (the hand-off views of the route-6
 layout), ``signoff-6.rst`` (clean-checkout sign-off of release 1.1 that
-passed),
+passed), ``release-4.rst`` (the release run of 1.1),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
