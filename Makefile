@@ -118,7 +118,7 @@ $(FLOW)/scan/scan.odb: $(FLOW)/scan/inputs.sha
 place: $(FLOW)/place/place.odb
 
 $(FLOW)/place/inputs.sha: $(FLOW)/scan/scan.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/common.tcl flow/settings $(CONSTRAINTS),$(call stage_words,place) $(call stage_words,scan))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/common.tcl flow/settings $(CONSTRAINTS),$(call stage_words,place) $(call stage_words,scan))
 
 $(FLOW)/place/place.odb: $(FLOW)/place/inputs.sha
 	@$(layout_env) FLOW_IN=$(FLOW)/scan/scan.odb $(timed) \
@@ -156,8 +156,8 @@ $(FLOW)/final.png: $(FLOW)/final/$(design).def scripts/picture.tcl
 check_floorplan: $(FLOW)/place/place.def
 	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOW) --lef $(LEFS)
 
-# Widen the die by two sites, then move the starting utilization 0.6 points off; the check
-# must fail on each.
+# Widen the die by two sites, move the starting utilization 0.6 points off, then take the
+# first spare cluster out; the check must fail on each.
 FLOORPLAN_BAD = $(CHECKS)/floorplan_bad
 
 test_check_floorplan: $(FLOW)/place/place.def
@@ -172,6 +172,11 @@ test_check_floorplan: $(FLOW)/place/place.def
 	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOORPLAN_BAD)/build \
 	  --lef $(LEFS) > $(FLOORPLAN_BAD)/utilization.txt; \
 	  test $$? -eq 1 && grep 'MISS starting utilization 0.6260' $(FLOORPLAN_BAD)/utilization.txt
+	sed -E -e '/^ *- spare_core_00_[a-z0-9_]+ [A-Za-z0-9_]+ \+/d' -e 's/\( spare_core_00_[a-z0-9_]+ [A-Z0-9]+ \) ?//g' \
+	  $< > $(FLOORPLAN_BAD)/spares.def
+	python3 scripts/check_floorplan.py --settings flow/settings --def $(FLOORPLAN_BAD)/spares.def --build $(FLOW) \
+	  --lef $(LEFS) > $(FLOORPLAN_BAD)/spares.txt; \
+	  test $$? -eq 1 && grep 'MISS every register within 40 um' $(FLOORPLAN_BAD)/spares.txt
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/floorplan $(FLOW)/pdn $(FLOW)/scan $(FLOW)/place $(FLOW)/place.png \

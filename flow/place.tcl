@@ -52,11 +52,22 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Legalize, then add the spare cells
+detailed_placement
+source [file join [file dirname [info script]] spares.tcl]
+record_step spares
+
 # Sort the scan flops by clock
+# Spare flops stay out of the chains, so that an ECO can join one by metal.
 set core_flops {}
 set fe_flops {}
+set spares_skipped 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match [setting spare_prefix]_* [$inst getName]]} {
+        incr spares_skipped
         continue
     }
     set clock [clock_port [$inst findITerm CLK]]
@@ -95,6 +106,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set start $end
 }
 set order([setting scan_chain_fe]) [u_order $fe_flops]
+figure scan_spares_skipped $spares_skipped
 
 # Find synchronizer first stages
 # A first stage is a flop of a synchronizer whose D comes from outside that synchronizer.

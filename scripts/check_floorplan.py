@@ -394,45 +394,51 @@ def check_taps(check, design, masters, distance=30.0):
     check.expect(far == 0, f"every cell within {distance} um of a tap in its row (worst {worst:.1f} um, {far} beyond)")
 
 
-def check_chains(check, design, settings, masters, units_path):
-    print("scan chains")
-    components = design["components"]
+class NetIndex:
+    """Drivers, loads and ports of every net, and the clock port behind a clock pin."""
 
-    # Index the pins of every net
-    drivers = {}
-    loads = defaultdict(list)
-    pin_net = {}
-    for net, members in design["nets"].items():
-        for owner, pin in members:
-            if owner == "PIN":
-                continue
-            pin_net[(owner, pin)] = net
-            direction = masters[components[owner]["master"]]["pins"].get(pin, "INPUT")
-            if direction == "OUTPUT":
-                drivers[net] = (owner, pin)
-            else:
-                loads[net].append((owner, pin))
-    port_of_net = defaultdict(list)
-    for name, pin in design["pins"].items():
-        if pin["net"]:
-            port_of_net[pin["net"]].append(name)
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.pin_net = {}
+        for net, members in design["nets"].items():
+            for owner, pin in members:
+                if owner == "PIN":
+                    continue
+                self.pin_net[(owner, pin)] = net
+                direction = masters[self.components[owner]["master"]]["pins"].get(pin, "INPUT")
+                if direction == "OUTPUT":
+                    self.drivers[net] = (owner, pin)
+                else:
+                    self.loads[net].append((owner, pin))
+        self.port_of_net = defaultdict(list)
+        for name, pin in design["pins"].items():
+            if pin["net"]:
+                self.port_of_net[pin["net"]].append(name)
 
-    # Find the clock port behind each flop
-    def clock_port(net):
+    def clock_port(self, net):
         for _ in range(64):
-            if port_of_net.get(net):
-                return port_of_net[net][0]
-            owner, _pin = drivers.get(net, (None, None))
+            if self.port_of_net.get(net):
+                return self.port_of_net[net][0]
+            owner, _pin = self.drivers.get(net, (None, None))
             if owner is None:
                 return None
-            master = components[owner]["master"]
+            master = self.components[owner]["master"]
             if master.startswith("ICG"):
-                net = pin_net.get((owner, "CLK"))
+                net = self.pin_net.get((owner, "CLK"))
             elif TRACE_CELLS.match(master):
-                net = pin_net.get((owner, "A"))
+                net = self.pin_net.get((owner, "A"))
             else:
                 return None
         return None
+
+
+def check_chains(check, design, settings, masters, units_path, index):
+    print("scan chains")
+    components = design["components"]
+    drivers, loads, pin_net, port_of_net = index.drivers, index.loads, index.pin_net, index.port_of_net
+    clock_port = index.clock_port
 
     # Follow a net through buffers and inverters to the scan inputs it reaches
     def next_scan_inputs(net):
@@ -454,7 +460,11 @@ def check_chains(check, design, settings, masters, units_path):
                         stack.append(pin_net[(owner, output[0])])
         return found, seen
 
-    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
+    spare = re.compile(rf"^{settings['spare_prefix']}_")
+    scan_flops = {name for name, entry in components.items()
+                  if entry["master"].startswith("SDF") and not spare.match(name)}
+    skipped = sum(1 for name, entry in components.items() if entry["master"].startswith("SDF") and spare.match(name))
+    print(f"  spare scan flops left out of the chains: {skipped}")
     core_chains = int(settings["scan_chains_core"])
     fe_chain = int(settings["scan_chain_fe"])
     lengths = {}
@@ -527,6 +537,67 @@ def check_chains(check, design, settings, masters, units_path):
     return {plain(flops[0]) for flops in lengths.values() if flops}
 
 
+def check_spares(check, design, settings, masters, index):
+    print("spare cells")
+    name_pattern = re.compile(rf"^{settings['spare_prefix']}_(core|fe)_(\d+)_([a-z]+[0-9]*)_\d+$")
+    domains = {"core": "clk_core", "fe": "clk_fe"}
+    kinds = {re.match(r"^([A-Z]+[0-9]*)", entry.split(":")[0]).group(1).lower()
+             for entry in settings["spare_mix"].split()} | {"tielo", "tiehi"}
+    clusters = defaultdict(list)
+    for name, entry in design["components"].items():
+        match = name_pattern.match(plain(name))
+        if match and entry.get("x") is not None:
+            clusters[(match.group(1), match.group(2))].append((name, match.group(3)))
+    check.expect(clusters, f"{len(clusters)} spare clusters")
+
+    # Check each cluster's mix, ties, loads and clocks
+    incomplete, loaded, untied, unclocked = [], [], [], []
+    centres = defaultdict(list)
+    for (domain, number), members in sorted(clusters.items()):
+        label = f"{domain}_{number}"
+        if {kind for _, kind in members} != kinds:
+            incomplete.append(label)
+        ties = {index.pin_net.get((name, pin)) for name, kind in members if kind.startswith("tie")
+                for pin in ("H", "L")} - {None}
+        xs, ys = [], []
+        for name, kind in members:
+            master = masters[design["components"][name]["master"]]
+            box = box_of(design["components"][name], masters)
+            xs.append((box[0] + box[2]) / 2)
+            ys.append((box[1] + box[3]) / 2)
+            for pin, direction in master["pins"].items():
+                net = index.pin_net.get((name, pin))
+                if direction == "OUTPUT" and not kind.startswith("tie") and index.loads.get(net):
+                    loaded.append(plain(name))
+                elif direction == "INPUT" and pin != "CLK" and net not in ties:
+                    untied.append(f"{plain(name)}/{pin}")
+                elif pin == "CLK" and index.clock_port(net) != domains[domain]:
+                    unclocked.append(plain(name))
+        centres[domains[domain]].append((sum(xs) / len(xs), sum(ys) / len(ys)))
+    check.expect(not incomplete, f"every cluster holds {len(kinds)} kinds, ties included ({incomplete[:4]} do not)")
+    check.expect(not loaded, f"no spare output loaded ({loaded[:3]})")
+    check.expect(not untied, f"every spare input on its cluster's ties ({untied[:3]})")
+    check.expect(not unclocked, f"every spare flop on its domain's clock ({unclocked[:3]})")
+
+    # Check the reach from every register
+    reach = float(settings["spare_reach"])
+    far = []
+    worst = 0.0
+    for name, entry in design["components"].items():
+        if not re.match(r"^(SDF|DFF)", entry["master"]) or name_pattern.match(plain(name)):
+            continue
+        clock = index.clock_port(index.pin_net.get((name, "CLK")))
+        box = box_of(entry, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.get(clock, [])),
+                      default=float("inf"))
+        worst = max(worst, nearest)
+        if nearest > reach:
+            far.append(plain(name))
+    check.expect(not far, f"every register within {reach:g} um of a cluster of its clock "
+                          f"(worst {worst:.1f} um, {len(far)} beyond: {far[:2]})")
+
+
 def check_reports(check, reports, figures, chain_heads):
     print("reports")
 
@@ -571,7 +642,9 @@ def main():
     check_layers(check, design, settings)
     check_regions(check, design, settings, masters, floorplan)
     check_taps(check, design, masters)
-    heads = check_chains(check, design, settings, masters, os.path.join(options.build, "synth", "units.tsv"))
+    index = NetIndex(design, masters)
+    heads = check_chains(check, design, settings, masters, os.path.join(options.build, "synth", "units.tsv"), index)
+    check_spares(check, design, settings, masters, index)
     check_reports(check, os.path.join(options.build, "place"), placed, heads)
 
     if check.misses:

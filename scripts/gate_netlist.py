@@ -191,7 +191,12 @@ def command_chains(arguments):
               f"{inverters} link inverters, polarity {polarity}{note}")
 
     # Count the scan flops in no chain
-    scan_flops = sum(1 for cell, _, _ in netlist.instances.values() if SCAN_FLOP.match(cell))
+    # Spare flops stay out of the chains until an ECO joins one.
+    spare = re.compile(rf"^\\?{re.escape(arguments.spare_prefix)}_")
+    scan_names = [name for name, (cell, _, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    spares = sum(1 for name in scan_names if spare.match(name) and name not in chained)
+    scan_flops = len(scan_names) - spares
+    print(f"chains: {spares} spare scan flops skipped")
     print(f"chains: {len(chained)} of {scan_flops} scan flops in {count} chains")
     if len(chained) != scan_flops:
         sys.exit(f"chains: {scan_flops - len(chained)} scan flops are in no chain")
@@ -260,6 +265,7 @@ def main():
     chains.add_argument("--output", required=True)
     chains.add_argument("--figures", help="a figures file with chain_N lines to compare with")
     chains.add_argument("--flops", help="write every chain's flops here, from scan_in on")
+    chains.add_argument("--spare-prefix", default="spare", help="spare flops, named PREFIX_*, stay out of the chains")
     chains.set_defaults(run=command_chains)
 
     cut = commands.add_parser("cut")
