@@ -138,13 +138,15 @@ endef
 
 # Prove the last netlist equal to the RTL
 # The scan outputs leave both netlists as they left the reference, and scan_en is held at 0.
+# Unused spare cells leave the last netlist first, since they share masters with the logic.
 # The short layout step runs first, so that a fault of the layout shows within a minute.
 .PHONY: equivalence test_equivalence
 equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@rm -rf $(EQUIV_DIR)/layout $(EQUIV_DIR)/gate $(EQUIV_DIR)/rtl && mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/rtl/in
 	@echo "equivalence: $(FLOW)/synth/$(design).v against $(LAST_NETLIST)"
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
-	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out > $(EQUIV_DIR)/layout/in/netlist.v
+	@python3 scripts/strip_spares.py $(LAST_NETLIST) | python3 tools/drop_port.py /dev/stdin scan_out \
+	  > $(EQUIV_DIR)/layout/in/netlist.v
 	@$(call write_layout_job,$(EQUIV_DIR)/layout)
 	@$(call run_equivalence,$(EQUIV_DIR)/layout,layout step)
 	@test "$$(cat $(EQUIV_DIR)/layout/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
@@ -172,8 +174,8 @@ EQUIV_BAD_GATE_DIR = $(EQUIV_DIR)/bad_gate
 test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_BAD_DIR)/in/synthesized.v
-	@python3 tools/drop_port.py $(LAST_NETLIST) scan_out | python3 tools/break_netlist.py /dev/stdin \
-	  > $(EQUIV_BAD_DIR)/in/netlist.v
+	@python3 scripts/strip_spares.py $(LAST_NETLIST) | python3 tools/drop_port.py /dev/stdin scan_out \
+	  | python3 tools/break_netlist.py /dev/stdin > $(EQUIV_BAD_DIR)/in/netlist.v
 	@$(call write_layout_job,$(EQUIV_BAD_DIR))
 	@$(call run_equivalence,$(EQUIV_BAD_DIR),bad layout)
 	@test "$$(cat $(EQUIV_BAD_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_DIR)/run.log \
