@@ -270,6 +270,74 @@ test_clock_trunks:
 clean_routing:
 	rm -rf $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
 
+# Metal-only ECO
+# ECO_DEF is a routed DEF whose changed nets have their pins but no wiring, and ECO_NETS
+# lists those nets, one a line. Their wiring goes into a copy of ECO_DEF, and every other
+# net keeps its own wiring exactly.
+ECO_DEF ?=
+ECO_NETS ?=
+ECO_OUT ?= build/metal_eco
+ECO_CHECK_DEF ?= $(ECO_OUT)/$(design).def
+eco_threads = 4
+
+.PHONY: eco_route eco_check eco_gds test_eco_splice test_eco_check
+
+eco_route:
+	@test -f "$(ECO_DEF)" -a -f "$(ECO_NETS)" || { echo "eco_route: give ECO_DEF and ECO_NETS"; exit 1; }
+	@mkdir -p $(ECO_OUT)/session
+	@$(layout_env) FLOW_IN=$(ECO_DEF) FLOW_NETS=$(ECO_NETS) FLOW_LAYOUT_HOOKS=$(layout_hooks) \
+	  FLOW_OUT=$(ECO_OUT)/session /usr/bin/time -f '%e' -o $(ECO_OUT)/session/seconds.txt \
+	  $(call run_layout,flow/eco_route.tcl,$(ECO_OUT)/session/eco_route.log,$(eco_threads)) > /dev/null
+	@grep -E '^(session|Error|\[ERROR)' $(ECO_OUT)/session/eco_route.log || true
+	@echo "eco_route: session $$(cat $(ECO_OUT)/session/seconds.txt) s"
+	@grep -qx 'router_violations 0' $(ECO_OUT)/session/figures.txt \
+	  || { echo "eco_route: FAIL, the router left violations"; exit 1; }
+	python3 scripts/eco_splice.py --def $(ECO_DEF) --session $(ECO_OUT)/session/session.def --nets $(ECO_NETS) \
+	  --output $(ECO_OUT)/$(design).def
+	@$(MAKE) --no-print-directory eco_check
+
+# Read the ECO's layout back, then count markers and wiring faults over the whole block
+eco_check:
+	@mkdir -p $(ECO_OUT)/check
+	@$(layout_env) FLOW_IN=$(ECO_CHECK_DEF) FLOW_ECO_HOOKS=tools/eco_hooks.tcl FLOW_OUT=$(ECO_OUT)/check \
+	  $(call run_layout,flow/eco_check.tcl,$(ECO_OUT)/check/eco_check.log,$(eco_threads)) > /dev/null
+	@grep -E '^(check|Error|\[ERROR)' $(ECO_OUT)/check/eco_check.log || true
+	@grep -qx 'drc_markers 0' $(ECO_OUT)/check/figures.txt && grep -qx 'wiring_faults 0' $(ECO_OUT)/check/figures.txt \
+	  || { echo "eco_check: FAIL, $(ECO_CHECK_DEF) has markers or wiring faults"; exit 1; }
+	@echo "eco_check: PASS, $(ECO_CHECK_DEF)"
+
+eco_gds:
+	python3 scripts/merge_gds.py --def $(ECO_OUT)/$(design).def --lef $(LEFS) --gds $(CELL_GDS) \
+	  --technology $(PLATFORM)/KLayout/asap7.lyt --output $(ECO_OUT)/$(design).gds
+
+# The splice must fail on a changed net of two pins that the session left unrouted.
+ECO_SPLICE_CASES = tests/cases/eco_splice
+
+test_eco_splice:
+	@mkdir -p $(CHECKS)/eco_splice
+	python3 scripts/eco_splice.py --def $(ECO_SPLICE_CASES)/patched.def --session $(ECO_SPLICE_CASES)/session.def \
+	  --nets $(ECO_SPLICE_CASES)/nets.txt --output $(CHECKS)/eco_splice/eco.def
+	cmp $(CHECKS)/eco_splice/eco.def $(ECO_SPLICE_CASES)/expected.def
+	python3 scripts/eco_splice.py --def $(ECO_SPLICE_CASES)/patched.def --session $(ECO_SPLICE_CASES)/unrouted_session.def \
+	  --nets $(ECO_SPLICE_CASES)/nets.txt --output $(CHECKS)/eco_splice/unrouted.def \
+	  > $(CHECKS)/eco_splice/unrouted.txt; \
+	  test $$? -eq 1 && grep 'eco_splice: FAIL, spare_out has 2 pins but no wiring' $(CHECKS)/eco_splice/unrouted.txt
+
+# Move a register's D to a neighbouring driver in a copy of the final DEF and keep the old
+# wire on it; the check must fail on the stale wire.
+ECO_STALE = $(CHECKS)/eco_stale
+ECO_STALE_PIN = g_lane\[0\].u_lane.port\[0\]$$_DFF_P_
+ECO_STALE_NET = g_lane\[0\].u_lane._1093_
+
+test_eco_check: $(FLOW)/final/$(design).def
+	@rm -rf $(ECO_STALE) && mkdir -p $(ECO_STALE)
+	python3 scripts/eco_reconnect.py --def $< --keep-wiring --connect '$(ECO_STALE_PIN)' D '$(ECO_STALE_NET)' \
+	  --output $(ECO_STALE)/$(design).def --nets $(ECO_STALE)/nets.txt
+	$(MAKE) --no-print-directory eco_check ECO_OUT=$(ECO_STALE) > $(ECO_STALE)/check.txt 2>&1; \
+	  status=$$?; rm -f $(ECO_STALE)/$(design).def; cat $(ECO_STALE)/check.txt; \
+	  test $$status -ne 0 && grep -q '^eco_check: FAIL' $(ECO_STALE)/check.txt \
+	  && ! grep -qx 'drc_markers 0' $(ECO_STALE)/check/figures.txt
+
 # SLVT share and port register clocks
 # Both judge the last layout by default and write under build/checks/.
 CHECKS = build/checks

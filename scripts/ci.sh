@@ -65,6 +65,8 @@ run_check routed make check_routed
 run_check routed_test make test_check_routed
 run_check clock_trunks make check_clock_trunks
 run_check clock_trunks_test make test_clock_trunks
+run_check eco_splice_test make test_eco_splice
+run_check eco_check_test make test_eco_check
 run_check slvt make check_slvt
 run_check slvt_test make test_slvt
 run_check port_clocks make check_port_clocks
