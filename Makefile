@@ -152,6 +152,19 @@ $(FLOW)/final.png: $(FLOW)/final/$(design).def scripts/picture.tcl
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/final_picture.log 2>&1 \
 	  || { tail -20 $(FLOW)/final_picture.log; exit 1; }
 
+# Picture of the routed layout with the spare clusters marked
+# Dots are cluster centres, circles the 40 um reach; clk_fe clusters are orange.
+.PHONY: spare_picture
+spare_picture: $(FLOW)/spares.png
+
+$(FLOW)/spares.png: $(FLOW)/final/$(design).def scripts/picture.tcl scripts/spare_marks.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$< PICTURE_OUT=$(FLOW)/spares_plain.png \
+	  PICTURE_RESOLUTION=0.25 PICTURE_AREA='0 0 $(floorplan_die)' \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW)/spares_picture.log 2>&1 \
+	  || { tail -20 $(FLOW)/spares_picture.log; exit 1; }
+	python3 scripts/spare_marks.py --def $< --resolution 0.25 --reach $(spare_reach) > $(FLOW)/spares.mvg
+	convert $(FLOW)/spares_plain.png -draw "$$(cat $(FLOW)/spares.mvg)" $@
+
 # Floorplan and scan targets
 check_floorplan: $(FLOW)/place/place.def
 	python3 scripts/check_floorplan.py --settings flow/settings --def $< --build $(FLOW) --lef $(LEFS)

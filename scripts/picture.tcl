@@ -10,7 +10,11 @@ set resolution 0.2
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution \
+set area {}
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -resolution $resolution {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_OUT)
