@@ -392,6 +392,17 @@ test_macro_clock:
 	  > $(MACRO_CLOCK_BAD)/bench.txt 2>&1; \
 	  test $$? -ne 0 && grep -m 3 'pulse_with_enable\|macro clock edges in a cycle' $(MACRO_CLOCK_BAD)/bench/verilator/logs/*.log
 
+# Runs added after release 1.1
+# The sign-off command takes twelve runs from the design description, and later runs stand
+# as an extra bench in the sign-off configuration, where only coverage and mutants run
+# them. This target runs them in both simulators.
+ADDED_RUNS = $(shell python3 -c "import tomllib; d = tomllib.load(open('signoff/$(design).toml', 'rb')); \
+  print(';'.join(run for bench in d.get('extra_bench', []) for run in bench['plusargs']))")
+
+.PHONY: bench_added
+bench_added:
+	$(MAKE) -f tb/bench.mk bench bench-four-state BENCH_BUILD=build/bench_added BENCH_RUNS='$(ADDED_RUNS)'
+
 # Report the macro clocks and their enables at SS, on any stage's database
 MACRO_CLOCKS_DB ?= $(FLOW)/eco/eco.odb
 MACRO_CLOCKS_OUT ?= $(CHECKS)/macro_clocks
@@ -454,7 +465,7 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 # the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = test_grade check_floorplan test_check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
-  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence
+  check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence bench_added
 
 .PHONY: signoff
 signoff: final

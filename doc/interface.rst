@@ -635,7 +635,7 @@ one bank.
      - the 8,400th data beat arrives with ``tlast``
      - FULL
    * - FILLING
-     - the subframe is dropped, or ``rst_fe_n`` is asserted
+     - the subframe is dropped, or an FE reset discards it (see Resets)
      - FREE
    * - FULL
      - the search engine is idle and the other bank holds no older full
@@ -777,7 +777,8 @@ clocks running. The specification, section Resets, derives this figure.
        ``in_tready`` rises and discarded
      - ends with the reset, and the next beat must be a header
    * - Beats already taken
-     - discarded from the FIFO, complete packets included
+     - discarded from the FIFO, except a packet whose ``tlast`` the core
+       takes before the reset reaches it (see below)
      - flushed, including those taken before the FE saw the request
      - discarded
    * - Subframe being filled
@@ -810,6 +811,47 @@ clocks running. The specification, section Resets, derives this figure.
        (up to 7 clk_fe cycles after ``rst_core_n`` falls), a packet in
        progress is cut without its ``tlast``
      - as for ``rst_core_n``
+
+After ``rst_fe_n`` falls, the core goes on taking beats from the FIFO until the
+reset reaches it through a 3-stage synchronizer. The core takes its last beat
+at the third clk_core edge after the first clk_fe edge that follows the fall,
+which is at most one clk_fe cycle and three clk_core cycles after the fall. A
+packet whose ``tlast`` the core has taken by then is committed: a configuration
+packet writes its registers, and a subframe is searched and output. Every beat
+still in the FIFO is discarded with its packet, even where the packet's
+``tlast`` was transferred before the fall.
+
+When the FIFO is empty and the core is waiting, a beat is taken at the fifth
+clk_core edge after the clk_fe edge that transferred it (three edges for the
+write pointer's synchronizer, one to load the FIFO's output register and one to
+take the beat). For a packet that reaches the core this way, the outcome
+follows from the clk_fe edge that transferred its ``tlast``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``rst_fe_n`` falls
+     - Packet
+   * - before the ``tlast`` edge
+     - in progress, nothing committed
+   * - after the ``tlast`` edge, before the next clk_fe edge
+     - committed if the second clk_core edge after the ``tlast`` edge comes
+       before the next clk_fe edge, otherwise discarded
+   * - after the next clk_fe edge
+     - committed, as long as a clk_fe cycle is longer than a clk_core cycle
+
+At the nominal clocks a clk_fe cycle is 2.75 clk_core cycles, so every packet
+whose ``tlast`` is transferred into an empty FIFO before the fall is committed.
+A complete packet can be discarded when beats wait ahead of it in the FIFO
+(behind a subframe header that waits for a bank, for example), or when a clk_fe
+cycle is shorter than two clk_core cycles.
+
+In silicon either synchronizer can take one more clk_core cycle when its first
+flop samples a changing input. A packet whose ``tlast`` was transferred in the
+last clk_fe cycle before the fall can then go either way. To make sure that a
+packet takes effect, transfer its ``tlast`` at least one clk_fe cycle before you
+assert ``rst_fe_n``.
 
 No port takes a beat in the first cycle after either reset ends. ``in_tready``
 is still low then, because the FE waits three clk_fe cycles for its reset

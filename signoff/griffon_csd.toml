@@ -25,6 +25,14 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 lib = { slow = "build/grade/lib/fakeram_256x64.lib", typical = "build/grade/lib/fakeram_256x64.lib", fast = "build/grade/lib/fakeram_256x64.lib" }
 
+# The design description's bench holds the twelve runs that the command allows; runs added
+# after release 1.1 stand here, on the same testbench.
+[[extra_bench]]
+top = "griffon_tb"
+files = ["tb/ready_source.sv", "tb/stream_monitor.sv", "tb/griffon_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=fe_reset_window +seed=7 +fe_period_ns=0.8"]
+
 # scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }

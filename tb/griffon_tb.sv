@@ -845,6 +845,282 @@ module griffon_tb;
     wait_outputs();
   endtask
 
+  // Flag a wrong outcome of the FE reset window
+  task automatic window_error(string text);
+    rule_error(text);
+    $error("%s", text);
+  endtask
+
+  // Send a tlast and drop rst_fe_n near its clk_fe edge
+  // The edge is one whose first clk_core edge follows it by gap_low_ns to gap_high_ns,
+  // and rst_fe_n falls offset_ns after it (before it when negative). The window commits
+  // the packet when the tlast is transferred and the second clk_core edge after its edge
+  // comes before the first clk_fe edge after the fall.
+  task automatic reset_at_tlast(string label, int index, real gap_low_ns, real gap_high_ns, real offset_ns,
+                                logic want_committed, output longint tlast_cycle);
+    localparam int PHASE_TRIES = 64;
+    realtime core_edge;
+    realtime core_period;
+    realtime fe_period;
+    realtime candidate;
+    realtime tlast_edge;
+    realtime first_core_edge;
+    realtime second_core_edge;
+    realtime fall_time;
+    realtime fe_edge_after;
+    logic    taken;
+    logic    committed;
+    string   transfer;
+    string   verdict;
+    int      tries;
+    driver_busy = 1'b1;
+    tlast_cycle = 0;
+    taken = 1'b0;
+
+    // Measure both clocks
+    @(posedge clk_core);
+    core_edge = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - core_edge;
+    core_edge = $realtime;
+    @(posedge clk_fe);
+    candidate = $realtime;
+    @(posedge clk_fe);
+    fe_period = $realtime - candidate;
+
+    // Wait for a clk_fe edge with the wanted phase
+    tries = 0;
+    forever begin
+      candidate = $realtime + fe_period;
+      while (core_edge <= candidate) core_edge = core_edge + core_period;
+      if (core_edge - candidate >= gap_low_ns && core_edge - candidate < gap_high_ns) break;
+      tries = tries + 1;
+      if (tries > PHASE_TRIES) break;
+      @(posedge clk_fe);
+    end
+    if (tries > PHASE_TRIES) begin
+      abort_run($sformatf("%s: none of %0d clk_fe edges has its first clk_core edge %.3f to %.3f ns after it",
+                          label, PHASE_TRIES, gap_low_ns, gap_high_ns));
+      return;
+    end
+
+    // Present the tlast and reset around its edge
+    staged_valid = 1'b1;
+    staged_data = stimulus[index][63:0];
+    staged_last = stimulus[index][64];
+    fork
+      begin
+        wait_staged();
+        tlast_edge = $realtime;
+        tlast_cycle = core_cycle;
+        taken = in_tready === 1'b1;
+        staged_valid = 1'b0;
+        if (taken) begin
+          accepted_beats = accepted_beats + 1;
+          phase_accepted = phase_accepted + 1;
+          progress_cycle = core_cycle;
+          driver_in_packet = 1'b0;
+        end
+        @(posedge clk_core);
+        first_core_edge = $realtime;
+        @(posedge clk_core);
+        second_core_edge = $realtime;
+      end
+      begin
+        #(fe_period + offset_ns);
+        fall_time = $realtime;
+        pulse_reset(1'b0, 1'b1, 20);
+      end
+      begin
+        wait (rst_fe_n === 1'b0);
+        @(posedge clk_fe);
+        fe_edge_after = $realtime;
+      end
+    join
+    driver_in_packet = 1'b0;
+    fe_reset_cut = 1'b0;
+    driver_busy = 1'b0;
+
+    // Apply the window to the measured edges
+    committed = taken && second_core_edge < fe_edge_after;
+    transfer = "refused";
+    if (taken) transfer = "transferred";
+    verdict = "discards";
+    if (committed) verdict = "commits";
+    $display("%s: rst_fe_n falls at %.3f ns from the tlast edge, tlast %s, clk_core edges at %.3f and %.3f ns, first clk_fe edge after the fall at %.3f ns: the window %s it",
+             label, fall_time - tlast_edge, transfer, first_core_edge - tlast_edge, second_core_edge - tlast_edge,
+             fe_edge_after - tlast_edge, verdict);
+    if (first_core_edge - tlast_edge < gap_low_ns || first_core_edge - tlast_edge >= gap_high_ns
+        || (offset_ns > 0.0 && !taken) || committed != want_committed)
+      abort_run($sformatf("%s: the reset fell on the wrong side of the window for this point", label));
+  endtask
+
+  // Reset the FE at a one-write configuration of the case's carrier
+  // Where the window must commit the write, a wrong value is committed first and the
+  // point writes the case's own value. Elsewhere the point writes the wrong value. The
+  // next searched subframe matches the case only if every point went as the window says.
+  task automatic window_config(string label, int address, logic [31:0] wrong, real gap_low_ns, real gap_high_ns,
+                               real offset_ns, logic want_committed);
+    logic [64:0] case_write;
+    longint      tlast_cycle;
+
+    // Find the case's own value
+    case_write = stimulus[1 + address];
+    if (case_write[34:32] != 3'(address) || wrong == case_write[31:0]) begin
+      abort_run($sformatf("%s: write %0d of the case is not to address %0d, or it writes the wrong value", label,
+                          address + 1, address));
+      return;
+    end
+
+    // Commit the wrong value first where the point must commit
+    stimulus[EXTRA_BASE] = {1'b0, stimulus[0][63:8], 8'd1};
+    stimulus[EXTRA_BASE + 1] = {1'b1, 29'd0, 3'(address), wrong};
+    if (want_committed) begin
+      send_beats(EXTRA_BASE, 2);
+      stimulus[EXTRA_BASE + 1] = {1'b1, 29'd0, 3'(address), case_write[31:0]};
+    end
+
+    // Send the header, then the write at the reset
+    send_beats(EXTRA_BASE, 1);
+    reset_at_tlast(label, EXTRA_BASE + 1, gap_low_ns, gap_high_ns, offset_ns, want_committed, tlast_cycle);
+  endtask
+
+  // Check the reports after a subframe point
+  // A discarded subframe would have been searched at once, because the engine is idle
+  // by then, so its report would be out within one search. The wait ends at the first
+  // error too, because a wrong report may never count as a packet.
+  task automatic window_reports(string label, int reports, longint tlast_cycle, logic want_committed, longint limit);
+    string outcome;
+    outcome = "discarded";
+    if (want_committed) outcome = "committed";
+    while (core_cycle < tlast_cycle + limit && total_errors() == 0 && !(want_committed && report_packet >= reports))
+      @(posedge clk_core);
+    if (total_errors() != 0)
+      window_error($sformatf("%s: the outputs already differ from the case (%0d errors)", label, total_errors()));
+    else if (report_packet != reports || report_index != reports * report_count)
+      window_error($sformatf("%s: the subframe must be %s, but %0d report beats are out where %0d are expected",
+                             label, outcome, report_index, reports * report_count));
+    else
+      $display("%s: %s, %0d report packets out as the case gives them", label, outcome, report_packet);
+  endtask
+
+  // Check the configuration points through the grid of the subframe after them
+  task automatic window_registers(string label, int errors_before, int grid_beats, longint limit_cycle);
+    while (core_cycle < limit_cycle && grid_index < grid_beats) @(posedge clk_core);
+    if (grid_index < grid_beats || total_errors() != errors_before)
+      window_error($sformatf("%s: the grid after the configuration points differs from the case (%0d errors, %0d of %0d beats out)",
+                             label, total_errors() - errors_before, grid_index, grid_beats));
+    else
+      $display("%s: the grid after the configuration points matches the case", label);
+  endtask
+
+  // Reset the FE on both sides of the window, at configurations and subframes
+  // In the late phase the first clk_core edge after the tlast edge comes just too late
+  // for a second one before the next clk_fe edge, and in the early phase just in time.
+  task automatic run_fe_reset_window();
+    localparam real EDGE_NS = 0.05;
+    localparam real FAR_NS = 4.4;
+    localparam real BAND_NS = 0.02;
+    realtime start;
+    realtime core_period;
+    realtime fe_period;
+    real     margin;
+    real     late_low;
+    real     late_high;
+    real     early_low;
+    real     early_high;
+    longint  limit;
+    int      header_at;
+    int      errors_before;
+    longint  committed_tlast;
+    longint  discarded_tlast;
+    longint  last_tlast;
+    logic [31:0] control;
+
+    load_case("smoke");
+    header_at = subframe_end(0) - 8400;
+    if (case_parameters[5] != 0) abort_run("fe_reset_window needs a case without drops");
+    if (stimulus[0][47:46] != 2'b10 || stimulus[0][45:43] != stimulus[header_at][45:43])
+      abort_run("fe_reset_window needs a case that configures its subframe's carrier first");
+    limit = longint'(case_parameters[7]) + 1000;
+    power_up(20);
+    start_phase(0);
+    case_repeats = 3;
+
+    // Measure the clocks and place the phases around the window's edge
+    @(posedge clk_core);
+    start = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - start;
+    @(posedge clk_fe);
+    start = $realtime;
+    @(posedge clk_fe);
+    fe_period = $realtime - start;
+
+    // Keep both phases at least a picosecond off the edge, where the second clk_core
+    // edge would meet the next clk_fe edge.
+    margin = fe_period - core_period;
+    if (margin <= BAND_NS || margin + BAND_NS >= core_period)
+      abort_run("fe_reset_window needs a clk_fe period between one and two clk_core periods, 0.02 ns from either");
+    late_low = margin + 0.001;
+    late_high = margin + BAND_NS;
+    early_low = margin - BAND_NS;
+    early_high = margin - 0.001;
+    $display("fe_reset_window: clk_fe %.3f ns, clk_core %.3f ns, two clk_core edges fit in a clk_fe cycle when the first comes within %.3f ns",
+             fe_period, core_period, margin);
+
+    // Configure the carrier and search one subframe
+    send_beats(0, stimulus_count);
+
+    // Reset at configurations in the late phase
+    control = stimulus[1][31:0];
+    errors_before = total_errors();
+    window_config("late, control", 0, control & ~32'h3, late_low, late_high, -EDGE_NS, 1'b0);
+    window_config("late, LTE range", 1, {stimulus[2][15:0], stimulus[2][31:16]}, late_low, late_high, EDGE_NS, 1'b0);
+    window_config("late, NR range", 2, {stimulus[3][15:0], stimulus[3][31:16]}, late_low, late_high,
+                  fe_period - EDGE_NS, 1'b0);
+    window_config("late, LTE threshold", 4, 32'hFFFF_FFFF, late_low, late_high, fe_period + EDGE_NS, 1'b1);
+    window_config("late, NR threshold", 6, 32'hFFFF_FFFF, late_low, late_high, FAR_NS, 1'b1);
+
+    // Reset at subframes in the late phase, after and before the next clk_fe edge
+    send_beats(header_at, 8400);
+    reset_at_tlast("late, subframe", header_at + 8400, late_low, late_high, fe_period + EDGE_NS, 1'b1,
+                   committed_tlast);
+    window_reports("late, subframe after the next clk_fe edge", 2, committed_tlast, 1'b1, limit);
+    send_beats(header_at, 8400);
+    reset_at_tlast("late, subframe", header_at + 8400, late_low, late_high, fe_period - EDGE_NS, 1'b0,
+                   discarded_tlast);
+
+    // Check the late points, then cut a subframe in the early phase just before its tlast
+    send_beats(header_at, 8400);
+    window_reports("late, subframe before the next clk_fe edge", 2, discarded_tlast, 1'b0, limit);
+    window_registers("late phase", errors_before, 2 * GRID_PACKET_BEATS,
+                     committed_tlast + 2 * limit + longint'(GRID_PACKET_BEATS));
+    reset_at_tlast("early, subframe", header_at + 8400, early_low, early_high, -EDGE_NS, 1'b0, discarded_tlast);
+
+    // Reset at configurations in the early phase
+    errors_before = total_errors();
+    window_config("early, control", 0, control & ~32'h3, early_low, early_high, -EDGE_NS, 1'b0);
+    window_config("early, LTE range", 1, {stimulus[2][15:0], stimulus[2][31:16]}, early_low, early_high, EDGE_NS,
+                  1'b1);
+    window_config("early, NR range", 2, {stimulus[3][15:0], stimulus[3][31:16]}, early_low, early_high,
+                  fe_period - EDGE_NS, 1'b1);
+    window_config("early, LTE threshold", 4, 32'hFFFF_FFFF, early_low, early_high, fe_period + EDGE_NS, 1'b1);
+    window_config("early, NR threshold", 6, 32'hFFFF_FFFF, early_low, early_high, FAR_NS, 1'b1);
+
+    // Check the cut subframe, then reset a subframe in the early phase just after its tlast
+    send_beats(header_at, 8400);
+    window_reports("early, subframe cut before its tlast", 2, discarded_tlast, 1'b0, limit);
+    reset_at_tlast("early, subframe", header_at + 8400, early_low, early_high, EDGE_NS, 1'b1, last_tlast);
+    window_reports("early, subframe after its tlast", 3, last_tlast, 1'b1, limit);
+
+    // Drain the outputs unless a point already failed
+    if (total_errors() != 0) return;
+    wait_outputs();
+    window_registers("early phase", errors_before, 3 * GRID_PACKET_BEATS,
+                     last_tlast + 2 * limit + longint'(GRID_PACKET_BEATS));
+  endtask
+
   // Print the throughput figures
   // A subframe's search time at the ports runs from the later of two transfers, its own
   // last input beat and the previous report's trailer, to its own report's trailer. The
@@ -1005,6 +1281,12 @@ module griffon_tb;
         grid_ready_mode = READY_RARE;
         report_ready_mode = READY_RARE;
         run_reset_min();
+      end
+
+      "fe_reset_window": begin
+        grid_ready_mode = READY_RARE;
+        report_ready_mode = READY_RARE;
+        run_fe_reset_window();
       end
 
       default: abort_run({"unknown test ", test_name});
