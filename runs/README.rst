@@ -181,6 +181,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 140,642
      - 66.6% after the clock tree
+   * - route-7
+     - 84ad1d9
+     - GDS; release 1.2 with 35 spare clusters
+     - +13.6
+     - 0
+     - +27.1 (SS), +9.7 (FF)
+     - 1 track on 1 edge after the last pass
+     - 0
+     - 140,615
+     - 66.8% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -205,6 +215,7 @@ views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
 1.1), ``route-6.rst`` (the burn-down of signoff-5: the VSS drop and the
 equivalence steps), ``handoff-8.rst`` (the hand-off views of the route-6
 layout), ``signoff-6.rst`` (clean-checkout sign-off of release 1.1 that
-passed), ``release-4.rst`` (the release run of 1.1),
+passed), ``release-4.rst`` (the release run of 1.1), ``route-7.rst`` (the release 1.2
+layout with spare clusters),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
