@@ -16,6 +16,12 @@ This document covers what happens inside the block. What you see at the ports
 given once in the Griffon-CSD interface, and the clocks, resets, port budgets
 and views that a chip needs are in the Griffon-CSD integration notes.
 
+This document describes release 1.2.1. Its design is ``rtl/`` with the patch
+``eco/ingest_writer.patch`` applied, and ``rtl/`` alone is release 1.2, whose
+RTL is that of release 1.1. The patch changes only the next-state logic of the
+ingest writer's drop strobe (section Resets), and release 1.2.1 is made from it
+as a metal-only ECO on the spare cells of release 1.2 (section Floorplan).
+
 
 Design
 ======
@@ -840,6 +846,10 @@ reset for 8 clk_fe cycles, by which time the core has seen ``fe_busy``. While
 synchronized write pointer), returns a filling bank to free, discards staged
 configuration writes, and keeps everything else: carrier registers, banks that
 are full, searching or draining, history, drop counter and both east streams.
+The writer raises its drop strobe for a faulty packet in the cycle in which it
+takes the packet's ``tlast``, or for a packet of one beat in the next cycle,
+when it checks the header. A packet that ``fe_busy`` cuts before then leaves
+the drop counter as it was.
 After the release, ``in_tready`` rises once the core's ``core_ready`` has come
 back through its synchronizer.
 
@@ -1217,6 +1227,95 @@ stacks from M9. Static IR drop is at most 2.5% a rail, that is 15.75 mV at
 0.63 V. The analysis takes 4.0 mW for each grid macro and 2.5 mW for each
 metric macro at full access, 18 x 4.0 + 6 x 2.5 = 87 mW for the macros. The
 block is one level, so the whole budget belongs to it.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries clusters of spare cells, so that a late
+fix of control logic can be made in the metal layers alone. A cluster serves
+every register within 40 um of its centre, because a patch then needs no net
+much longer than the nets it joins. Clusters are placed for each clock domain
+apart, since a spare flop is clocked from its own domain's tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Value
+     - Derivation
+   * - Reach
+     - 40 um
+     - every register, ``clk_fe`` registers included, has a cluster of its
+       own clock within 40 um of it
+   * - Cover radius
+     - 34 um
+     - registers are counted in 6 um bins, whose half diagonal is 4.2 um,
+       and legalization and repair move cells by a few microns after the
+       clusters are placed
+   * - Cluster count
+     - measured, 35 in release 1.2 (33 ``clk_core``, 2 ``clk_fe``)
+     - a greedy cover of the register bins, taking the candidate centre that
+       serves the most registers still uncovered, until none is left; a
+       centre needs 24 um² of free sites within 9 um of it
+   * - Share
+     - 2% of the synthesized cells
+     - 0.02 x 79,856 / 35 = 45.6, so 46 gates and flops a cluster, plus one
+       TIEHI and one TIELO; 1,680 cells in all, 2.1%
+   * - Mix
+     - weights 4, 2, 4, 4, 2, 2, 2, 2, 2 and 4
+     - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1`` and ``SDFHx1``,
+       dealt out to 7, 4, 7, 7, 3, 3, 3, 3, 3 and 6 a cluster
+   * - Flavour
+     - LVT gates
+     - the fastest flavour without the SLVT share's limit; the spare flops
+       come out of placement in RVT, as most registers are
+
+The kit has no 2:1 mux cell, so a mux is an ``AO22x1`` with an inverter on
+its select. The mix serves the fixes that control logic usually needs: a
+changed condition (NAND2, NOR2, AOI21, OAI21), an inverted or buffered
+signal, a compare bit (XOR2, XNOR2), a select (AO22), and a new state bit
+(scan flop).
+
+Spares are placed after a first legalization of the global placement, in free
+sites near each centre, and named ``spare_<domain>_<cluster>_<kind>_<n>``
+(``spare_core_02_nand2_0``). Spare gates have every input on the cluster's
+TIELO, no output net, and dont_touch, so no repair uses them. Spare flops hang
+on their domain's clock port net before the tree is built, so the tree clocks
+them like any register, and they are free of dont_touch, because the tree
+builder stops on a dont_touch sink. Their D and SE are on the TIELO, their SI
+on the TIEHI, and their QN is open. Scan stitching, the floorplan and scan
+check and the gate-level scan simulation leave ``spare_*`` out by name and
+print the count, so an ECO that uses a spare flop can join it to a chain by
+metal. The equivalence steps strip the unused spares, since they share
+masters with the logic. The floorplan check holds every cluster to the full
+mix, its ties and its domain's clock, and every register to the reach.
+
+Base layers and metal-only ECOs
+-------------------------------
+
+From release 1.2 the base layers are held: every cell, its place and
+orientation, the taps and the fill stay as released. A change that cannot be
+made in metal waits for a release that reopens the base layers. A metal-only
+ECO is made this way:
+
+#. The RTL, testbench and scripts of the held release stay as they are, so
+   ``make`` rebuilds its layout byte for byte. The RTL and testbench changes
+   are patches in ``eco/``, which ``make`` applies to a copy.
+#. The patched copy is synthesized, and the equivalence checker compares it
+   with the release's netlist register by register. The registers whose next
+   state differs are the ones that the patch must change.
+#. The changed next-state logic is written as a small gate netlist of spare
+   kinds whose inputs are pins of the held layout (``eco/drop_strobe.v``
+   and its pin list in release 1.2.1). A script maps each gate onto a free
+   spare of its kind within reach of the changed register, reconnecting pins
+   only. Logic that the fix leaves without a load stays placed.
+#. The changed nets are routed in a session of their own, with every other
+   net held as special wiring with exactly its shapes, and their wiring is
+   spliced into the patched layout. The rest of the DEF stays byte for byte.
+#. The ECO has its own sign-off configuration, with the same limits and a
+   ``[frozen]`` table that starts from the rebuilt held layout.
 
 
 Sign-off level

@@ -179,8 +179,8 @@ route-7. Its routed flow timer also showed a 47.3 ps clock transition at SS,
 which route-7 does not have.
 
 Sign-off checks that spares could fail, on the routed layout with ``--only``
-(run ``so_r7_struct``, 4 jobs): structure 6 of 6, crossings 7 of 7 and
-placement 4 of 4 passed. ``--only equiv,rtl`` (run ``so_r7_equiv``): equiv
+(run ``so_r7_struct``, 4 jobs): structure 6 of 6, crossings 7 of 7,
+placement 4 of 4 and constrained 19 of 19 passed. ``--only equiv,rtl`` (run ``so_r7_equiv``): equiv
 passed 6 of 6 and rtl 7 of 7, with 35 of 88,716 compare points of the metric
 units' squares resting on random cycles. The project's equivalence proved the final netlist in three
 steps (layout 5 s, gate 1 s, RTL 22 s), and ``make gatesim test_gatesim``
