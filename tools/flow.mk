@@ -26,6 +26,16 @@ define synthesize
 	  > $(@D)/gate_reference.log 2>&1 || { tail -20 $(@D)/gate_reference.log; exit 1; }
 endef
 
+# Synthesis of the ECO copy
+# The release's recipe, on the sources of the patched copy.
+$(ECO)/synth/$(design).v: SYNTH_SOURCES = $(filter-out %/clock_gate.sv,$(ECO_RTL_FILES)) tools/clock_gate.v
+$(ECO)/synth/$(design).v: $(ECO)/design/design.json $(SYNTH_SCRIPT) tools/clock_gate.v $(CONSTRAINTS) $(SLOW_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(@D)
+	@echo "synth: $(words $(SYNTH_SOURCES)) sources of $(ECO)/design, NUM_LANES=$(or $(NUM_LANES),default)"
+	$(synthesize)
+	@cat $(@D)/unit_cells.txt
+	@echo "synth: $$(cat $(@D)/seconds.txt) s"
+
 # Equivalence
 # The proof has three steps, and the last netlist counts as proved only if all pass. The
 # layout step compares the synthesized netlist with the last one register by register,
@@ -69,15 +79,16 @@ define equivalence_common
 	  echo "budget_rss_gb: $(EQUIV_MEMORY_GB)"
 endef
 
-# Write the RTL step's job into a folder
+# Write the RTL step's job into a folder, for the reference of a synthesis folder
 # Where the reference holds x (findings x, undriven, full_case, parallel_case), an x of the
-# RTL lets any value pass.
+# RTL lets any value pass. The synthesis folder is the release's unless a second argument
+# names another.
 define write_rtl_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLOW)/synth/reference.findings; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(or $(2),$(FLOW)/synth)/reference.findings; \
 	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "reset: {rst_core_n: 0, rst_fe_n: 0}"; \
@@ -164,14 +175,20 @@ equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@test "$$(cat $(EQUIV_DIR)/rtl/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
 	@echo "equivalence: proved"
 
-# Show that the layout and gate steps fail on bad inputs
+# Show that the checker finds a fault or a changed function
 # The copy of the last netlist has its first AND2 gate made an OR2, and the copy of the gate
-# cell has its enable tied high. The checker must call each not equivalent (exit 1), and any
-# other end fails the target.
+# cell has its enable tied high. The release 1.2 netlist is then compared register by
+# register with the netlist of the release 1.2.1 RTL, which must differ at the drop strobe
+# alone. The checker must call each not equivalent (exit 1), and any other end fails the
+# target. The RTL step itself gave no answer on the release 1.2 netlist against the release
+# 1.2.1 reference, because the drop strobe reaches a port only in a trailer, after a whole
+# subframe and its search.
 EQUIV_BAD_DIR = $(EQUIV_DIR)/bad
 EQUIV_BAD_GATE_DIR = $(EQUIV_DIR)/bad_gate
+EQUIV_ECO_DIR = $(EQUIV_DIR)/eco
+EQUIV_ECO_POINT = u_ingest_writer.drop$$_SDFF_PP0_:data
 
-test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
+test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v $(ECO)/synth/$(design).v
 	@rm -rf $(EQUIV_BAD_DIR) && mkdir -p $(EQUIV_BAD_DIR)/in
 	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_BAD_DIR)/in/synthesized.v
 	@python3 scripts/strip_spares.py $(LAST_NETLIST) | python3 tools/drop_port.py /dev/stdin scan_out \
@@ -190,6 +207,54 @@ test_equivalence: $(LAST_NETLIST) $(FLOW)/synth/$(design).v
 	@test "$$(cat $(EQUIV_BAD_GATE_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_GATE_DIR)/run.log \
 	  || { echo "equivalence: the bad gate was not found unequal"; exit 1; }
 	@echo "equivalence: the bad gate was found unequal, as it must be"
+	@rm -rf $(EQUIV_ECO_DIR) && mkdir -p $(EQUIV_ECO_DIR)/in
+	@python3 tools/drop_port.py $(ECO)/synth/$(design).v scan_out > $(EQUIV_ECO_DIR)/in/synthesized.v
+	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_ECO_DIR)/in/netlist.v
+	@$(call write_layout_job,$(EQUIV_ECO_DIR))
+	@$(call run_equivalence,$(EQUIV_ECO_DIR),release 1.2 against 1.2.1)
+	@grep -h 'points that differ' $(EQUIV_ECO_DIR)/run.log | sed 's/^.*diagnosis: /release 1.2 against 1.2.1: /' || true
+	@test "$$(cat $(EQUIV_ECO_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_ECO_DIR)/run.log \
+	  && grep -qF '(1): $(EQUIV_ECO_POINT)' $(EQUIV_ECO_DIR)/run.log \
+	  || { echo "equivalence: release 1.2 and 1.2.1 do not differ at the drop strobe alone"; exit 1; }
+	@echo "equivalence: release 1.2 and 1.2.1 differ at the drop strobe alone, as they must"
+
+# Show the RTL step on a bad input
+# The release 1.2 netlist against the reference of the release 1.2.1 RTL must end not
+# equivalent. It ends with no answer (exit 2) after about 1,000 s, so this target fails, is
+# listed as an open item and stays out of CI and make signoff, which it would hold up for
+# the whole budget.
+EQUIV_BAD_RTL_DIR = $(EQUIV_DIR)/bad_rtl
+
+.PHONY: test_equivalence_rtl
+test_equivalence_rtl: $(FLOW)/synth/$(design).v $(ECO)/synth/$(design).v
+	@rm -rf $(EQUIV_BAD_RTL_DIR) && mkdir -p $(EQUIV_BAD_RTL_DIR)/in
+	@cp $(ECO)/synth/reference.v $(ECO)/synth/reference.v.boxes $(EQUIV_BAD_RTL_DIR)/in/
+	@cp -r $(FLOW)/synth/stages $(EQUIV_BAD_RTL_DIR)/in/stages
+	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(EQUIV_BAD_RTL_DIR)/in/netlist.v
+	@$(call write_rtl_job,$(EQUIV_BAD_RTL_DIR),$(ECO)/synth)
+	@$(call run_equivalence,$(EQUIV_BAD_RTL_DIR),bad RTL step)
+	@test "$$(cat $(EQUIV_BAD_RTL_DIR)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_RTL_DIR)/run.log \
+	  || { echo "equivalence: the RTL step did not find the release 1.2 netlist unequal to the 1.2.1 RTL"; exit 1; }
+	@echo "equivalence: the RTL step found the release 1.2 netlist unequal to the 1.2.1 RTL, as it must"
+
+# Registers that the ECO changes
+# The release netlist and the patched copy's are compared register by register, and the
+# points that differ, all of them, are written one a line. The patch must drive exactly
+# these registers.
+ECO_CHANGED_DIR = $(realpath build)/eco/changed
+
+$(ECO)/changed/points.txt: $(FLOW)/synth/$(design).v $(ECO)/synth/$(design).v
+	@rm -rf $(ECO_CHANGED_DIR) && mkdir -p $(ECO_CHANGED_DIR)/in
+	@python3 tools/drop_port.py $(FLOW)/synth/$(design).v scan_out > $(ECO_CHANGED_DIR)/in/synthesized.v
+	@python3 tools/drop_port.py $(ECO)/synth/$(design).v scan_out > $(ECO_CHANGED_DIR)/in/netlist.v
+	@$(call write_layout_job,$(ECO_CHANGED_DIR))
+	@$(call run_equivalence,$(ECO_CHANGED_DIR),release against patched copy)
+	@test "$$(cat $(ECO_CHANGED_DIR)/status)" = 1 || { echo "eco: the patched copy does not differ from the release"; exit 1; }
+	@python3 -c "import json, sys; comparison = json.load(open('$(ECO_CHANGED_DIR)/report.json'))['comparison']; \
+	  sys.exit('eco: the list of differing points is cut short') if comparison['differences_truncated'] else None; \
+	  print('\n'.join(sorted({point['golden'] for point in comparison['differences']})))" > $@.next
+	@mv $@.next $@
+	@echo "eco: registers that the patch must change: $$(cat $@ | xargs)"
 
 # Layout
 # run_layout SCRIPT LOG THREADS
