@@ -3,6 +3,7 @@
 include flow/settings
 
 FLOW = build/flow
+ECO = build/eco
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 GRADE_LIB = build/grade/lib
 SIGNOFF_SDC_DIR = /opt/signoff
@@ -472,6 +473,115 @@ signoff: final
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(design).toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Metal-only ECO stage of release 1.2.1
+# make rebuilds the release 1.2 layout, which must equal the released DEF by SHA-256. The
+# patch of eco/drop_strobe.v takes free spare gates within reach of the drop register,
+# and its changed nets are routed alone and spliced in (eco_route). No cell is added,
+# removed, moved or resized.
+ECO_BASE_SHA = eco/release_1.2.sha256
+ECO_PATCH_NETLIST = eco/drop_strobe.v
+ECO_PATCH_PINS = eco/drop_strobe.pins
+ECO_REACH ?=
+
+.PHONY: eco_layout test_eco_reach
+
+eco_layout: $(ECO)/final/$(design).gds $(ECO)/final/$(design).v
+
+$(ECO)/start/$(design).def: $(FLOW)/final/$(design).def $(ECO_BASE_SHA)
+	@mkdir -p $(@D)
+	cp $< $@
+	@test "$$(sha256sum < $@ | cut -d' ' -f1)" = "$$(cut -d' ' -f1 $(ECO_BASE_SHA))" \
+	  || { echo "eco: $< is not the release 1.2 layout of $(ECO_BASE_SHA)"; rm -f $@; exit 1; }
+	@echo "eco: $< equals the release 1.2 layout"
+
+$(ECO)/patch/patched.def: $(ECO)/start/$(design).def $(ECO_PATCH_NETLIST) $(ECO_PATCH_PINS) flow/eco_patch.tcl \
+  $(ECO)/changed/points.txt
+	@mkdir -p $(@D)
+	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(@D) ECO_PATCH=$(ECO_PATCH_NETLIST) ECO_PINS=$(ECO_PATCH_PINS) \
+	  ECO_CHANGED=$(ECO)/changed/points.txt \
+	  ECO_REACH=$(ECO_REACH) $(call run_layout,flow/eco_patch.tcl,$(@D)/eco_patch.log,$(eco_threads)) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(@D)/eco_patch.log; exit 1; }
+	@grep -E '^(eco|patch):' $(@D)/eco_patch.log
+
+$(ECO)/final/$(design).def: $(ECO)/patch/patched.def flow/eco_route.tcl scripts/eco_splice.py flow/eco_check.tcl
+	@$(MAKE) --no-print-directory eco_route ECO_DEF=$< ECO_NETS=$(ECO)/patch/changed_nets.txt ECO_OUT=$(ECO)/route
+	@mkdir -p $(@D)
+	cp $(ECO)/route/$(design).def $@
+
+$(ECO)/final/$(design).v: $(ECO)/final/$(design).def flow/eco_final.tcl
+	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(@D) \
+	  $(call run_layout,flow/eco_final.tcl,$(@D)/eco_final.log,$(eco_threads)) > /dev/null
+	@grep -E '^(final|Error|\[ERROR)' $(@D)/eco_final.log || true
+
+$(ECO)/final/$(design).gds: $(ECO)/final/$(design).def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --lef $(LEFS) --gds $(CELL_GDS) \
+	  --technology $(PLATFORM)/KLayout/asap7.lyt --output $@
+
+# Patch with a reach of 10 um, inside which no spare lies; the script must stop on it.
+ECO_REACH_BAD = $(CHECKS)/eco_reach
+
+test_eco_reach: $(ECO)/start/$(design).def $(ECO)/changed/points.txt
+	@rm -rf $(ECO_REACH_BAD) && mkdir -p $(ECO_REACH_BAD)
+	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(ECO_REACH_BAD) ECO_PATCH=$(ECO_PATCH_NETLIST) ECO_PINS=$(ECO_PATCH_PINS) \
+	  ECO_CHANGED=$(ECO)/changed/points.txt \
+	  ECO_REACH=10 $(call run_layout,flow/eco_patch.tcl,$(ECO_REACH_BAD)/eco_patch.log,$(eco_threads)) > /dev/null; \
+	  test $$? -ne 0 && grep '^Error: no free spare .* within 10 um' $(ECO_REACH_BAD)/eco_patch.log
+
+# ECO of release 1.2.1
+# The copy holds rtl/ and tb/ with the patches of eco/ applied, and its design description
+# points into the copy. The runs added after release 1.1 and those of the patch stand as an
+# extra bench in the ECO's sign-off configuration.
+ECO_PATCHES = eco/ingest_writer.patch eco/testbench.patch
+ECO_SIGNOFF = signoff/$(design)_eco.toml
+ECO_RTL_FILES = $(addprefix $(ECO)/design/,$(RTL_FILES))
+ECO_ADDED_RUNS = $(shell python3 -c "import tomllib; d = tomllib.load(open('$(ECO_SIGNOFF)', 'rb')); \
+  print(';'.join(run for bench in d.get('extra_bench', []) for run in bench['plusargs']))")
+
+.PHONY: eco_design eco_synth test_eco_patch
+
+eco_design: $(ECO)/design/design.json
+
+$(ECO)/design/design.json: design.json $(ECO_PATCHES) scripts/eco_design.py $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(@D) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design design.json --copy $(@D) --output $@
+
+eco_synth: $(ECO)/synth/$(design).v
+
+# Run the added runs on the release RTL, then every run on the copy, in both simulators
+# On the release RTL exactly the runs of ECO_RELEASE_FAILING must fail, each on a trailer's
+# drop count. On the copy every run must pass.
+ECO_RELEASE_FAILING = fe_cut_header fe_cut_overlong
+ECO_RELEASE = $(ECO)/release_rtl
+eco_added_names = $(patsubst +test=%,%,$(filter +test=%,$(subst ;, ,$(ECO_ADDED_RUNS))))
+eco_release_verdicts = $(foreach run,$(sort $(eco_added_names) $(ECO_RELEASE_FAILING)),$(run):$(if $(filter $(run),$(ECO_RELEASE_FAILING)),FAIL,PASS))
+eco_bench = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_JSON=$(ECO)/design/design.json BENCH_SIGNOFF=$(ECO_SIGNOFF)
+
+test_eco_patch: $(ECO)/design/design.json
+	@rm -rf $(ECO_RELEASE) && mkdir -p $(ECO_RELEASE)
+	@status=0; \
+	for target in bench bench-four-state; do \
+	  report=$(ECO_RELEASE)/$$target.txt; \
+	  $(eco_bench) $$target BENCH_BUILD=$(ECO_RELEASE) BENCH_DESIGN_FILES='$(BENCH_DESIGN_FILES)' \
+	    BENCH_RUNS='$(ECO_ADDED_RUNS)' > $$report 2>&1; \
+	  grep -E '^(PASS|FAIL) |^ +ERROR' $$report; \
+	  verdicts=$$(awk '/^(PASS|FAIL) / { sub(/^test=/, "", $$2); sub(/,.*/, "", $$2); print $$2 ":" $$1 }' $$report \
+	    | LC_ALL=C sort | xargs); \
+	  for run in $$(echo "$$verdicts" | tr ' ' '\n' | sed -n 's/:FAIL$$//p'); do \
+	    grep -A 3 "^FAIL *test=$$run," $$report | grep -q 'with drop count' || verdicts="$$verdicts $$run:not-on-drops"; \
+	  done; \
+	  if [ "$$verdicts" = "$(eco_release_verdicts)" ]; then echo "$$target on the release RTL: $$verdicts, as expected"; \
+	  else echo "$$target on the release RTL: $$verdicts, where $(eco_release_verdicts) is expected"; status=1; fi; \
+	done; \
+	for target in bench bench-four-state; do \
+	  $(eco_bench) $$target BENCH_BUILD=$(ECO)/bench || status=1; \
+	  $(eco_bench) $$target BENCH_BUILD=$(ECO)/bench BENCH_RUNS='$(ECO_ADDED_RUNS)' || status=1; \
+	done; \
 	exit $$status
 
 # Continuous integration

@@ -16,6 +16,15 @@ From release 1.1, each macro's clock is gated by its chip enable (Griffon-CSD
 specification, section Memories). Nothing changes at the ports: their timing,
 handshakes and every outcome in this document are those of release 1.0.1.
 
+Release 1.2.1 changes one outcome. The writer counts a faulty packet as a drop
+when it takes the packet's ``tlast``, so a packet that a reset cuts before its
+``tlast`` is never counted (sections Packet errors and Resets). Release 1.2
+counted a header fault at the header and an overlong subframe at its 8,400th
+data beat, so an FE reset after those beats left the cut packet counted
+(Griffon-CSD design review, section Release 1.2 review, row 16). The release
+1.2.1 design is ``rtl/`` with the patch ``eco/ingest_writer.patch`` applied,
+and ``rtl/`` alone is release 1.2.
+
 
 Ports
 =====
@@ -864,10 +873,12 @@ Packet errors
 =============
 
 The writer drops a faulty packet whole and counts it once in a 16-bit drop
-counter, which saturates at 65,535 and is cleared only by ``rst_core_n``. The
-counter appears in every trailer. Where the writer discards "to the next
-``tlast``", it discards beats up to and including that beat, so a following
-packet can be discarded with the faulty one without being counted again.
+counter when it takes the packet's ``tlast`` (a packet of one beat one clk_core
+cycle later), whichever beat shows the fault. The counter saturates at 65,535,
+is cleared only by ``rst_core_n`` and appears in every trailer. Where the writer
+discards "to the next ``tlast``", it discards beats up to and including that
+beat, so a following packet can be discarded with the faulty one without being
+counted again.
 
 .. list-table::
    :header-rows: 1
@@ -898,5 +909,5 @@ packet can be discarded with the faulty one without being counted again.
 
 A packet with several faults counts once. A subframe with a legal header takes
 a bank before its length is known, so it may wait for a bank even if it turns
-out to be short. A packet cut by a reset is not a packet error and is not
-counted.
+out to be short. A packet that a reset cuts before the writer takes its
+``tlast`` is not a packet error and is not counted.

@@ -57,6 +57,7 @@ run_check documents check_documents
 run_check model python3 -m model check
 run_check macro_clock_test make test_macro_clock
 run_check bench_added make bench_added
+run_check eco_patch_test make test_eco_patch
 run_check function signoff run signoff/griffon_csd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 run_check flow make flow final
 run_check grade_test make test_grade
