@@ -237,6 +237,32 @@ test_equivalence_rtl: $(FLOW)/synth/$(design).v $(ECO)/synth/$(design).v
 	  || { echo "equivalence: the RTL step did not find the release 1.2 netlist unequal to the 1.2.1 RTL"; exit 1; }
 	@echo "equivalence: the RTL step found the release 1.2 netlist unequal to the 1.2.1 RTL, as it must"
 
+# Prove the ECO's netlist equal to the patched copy
+# The layout step compares the copy's synthesized netlist with the ECO's last one, from
+# which only the unused spares are stripped; the RTL step compares the copy's reference
+# with its synthesized netlist. The gate step is the release's, since clock_gate is not
+# patched.
+EQUIV_ECO_RUN_DIR = $(EQUIV_DIR)/eco_release
+
+.PHONY: eco_equivalence
+eco_equivalence: $(ECO)/final/$(design).v $(ECO)/synth/$(design).v
+	@rm -rf $(EQUIV_ECO_RUN_DIR) && mkdir -p $(EQUIV_ECO_RUN_DIR)/layout/in $(EQUIV_ECO_RUN_DIR)/rtl/in
+	@echo "equivalence: $(ECO)/synth/$(design).v against $(ECO)/final/$(design).v"
+	@python3 tools/drop_port.py $(ECO)/synth/$(design).v scan_out > $(EQUIV_ECO_RUN_DIR)/layout/in/synthesized.v
+	@python3 scripts/strip_spares.py $(ECO)/final/$(design).v | python3 tools/drop_port.py /dev/stdin scan_out \
+	  > $(EQUIV_ECO_RUN_DIR)/layout/in/netlist.v
+	@$(call write_layout_job,$(EQUIV_ECO_RUN_DIR)/layout)
+	@$(call run_equivalence,$(EQUIV_ECO_RUN_DIR)/layout,ECO layout step)
+	@test "$$(cat $(EQUIV_ECO_RUN_DIR)/layout/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
+	@echo "equivalence: the patched RTL, with the gate cell for clock_gate, against $(ECO)/synth/$(design).v"
+	@cp $(ECO)/synth/reference.v $(ECO)/synth/reference.v.boxes $(EQUIV_ECO_RUN_DIR)/rtl/in/
+	@cp -r $(ECO)/synth/stages $(EQUIV_ECO_RUN_DIR)/rtl/in/stages
+	@cp $(EQUIV_ECO_RUN_DIR)/layout/in/synthesized.v $(EQUIV_ECO_RUN_DIR)/rtl/in/netlist.v
+	@$(call write_rtl_job,$(EQUIV_ECO_RUN_DIR)/rtl,$(ECO)/synth)
+	@$(call run_equivalence,$(EQUIV_ECO_RUN_DIR)/rtl,ECO RTL step)
+	@test "$$(cat $(EQUIV_ECO_RUN_DIR)/rtl/status)" = 0 || { echo "equivalence: not proved"; exit 1; }
+	@echo "equivalence: proved"
+
 # Registers that the ECO changes
 # The release netlist and the patched copy's are compared register by register, and the
 # points that differ, all of them, are written one a line. The patch must drive exactly
