@@ -519,6 +519,24 @@ $(ECO)/final/$(design).gds: $(ECO)/final/$(design).def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --lef $(LEFS) --gds $(CELL_GDS) \
 	  --technology $(PLATFORM)/KLayout/asap7.lyt --output $@
 
+# Time the patched registers before and after, and report the ECO layout's clock trunks
+# The flow's extraction times both layouts at SS (setup) and FF (hold).
+ECO_REGISTERS = u_ingest_writer.drop$$_SDFF_PP0_ u_ingest_writer.state\[0\]$$_SDFFE_PP0P_ \
+  u_ingest_writer.state\[1\]$$_SDFFE_PP0P_ u_ingest_writer.state\[2\]$$_SDFFE_PP0P_
+
+.PHONY: eco_paths eco_clock_trunks
+eco_paths: $(ECO)/start/$(design).def $(ECO)/final/$(design).def
+	@for stage in start final; do \
+	  mkdir -p $(ECO)/paths/$$stage; rm -f $(ECO)/paths/$$stage/*_paths.txt; \
+	  $(layout_env) $(fast_env) FLOW_IN=$(ECO)/$$stage/$(design).def FLOW_OUT=$(ECO)/paths/$$stage \
+	    ECO_REGISTERS='$(ECO_REGISTERS)' $(call run_layout,flow/eco_paths.tcl,$(ECO)/paths/$$stage/eco_paths.log,$(eco_threads)) \
+	    > /dev/null || exit 1; \
+	  sed "s/^/$$stage: /" $(ECO)/paths/$$stage/figures.txt; \
+	done
+
+eco_clock_trunks: $(ECO)/final/$(design).def
+	python3 scripts/clock_trunks.py --def $< --lef $(LEFS) --report $(ECO)/final/clock_trunks.tsv
+
 # Patch with a reach of 10 um, inside which no spare lies; the script must stop on it.
 ECO_REACH_BAD = $(CHECKS)/eco_reach
 

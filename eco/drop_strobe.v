@@ -1,17 +1,17 @@
 // Drop strobe patch of release 1.2.1
 
-// The writer's drop register counts a discarded packet at its tlast. The packet's old
-// next-state value stays as the register's input while the next state is not DISCARD,
-// and the DISCARD state adds the tlast that it takes. Gates are spare kinds; each port
-// names a pin of the release 1.2 layout in drop_strobe.pins.
+// The writer's drop register counts a discarded packet at its tlast. The old next-state
+// value stays as the register's input except where it counted a packet early: in HEADER
+// before the header's tlast, and in SUBFRAME before the beat with tlast. The DISCARD
+// state adds the tlast that it takes. Every input is a register output, so that the patch
+// loads no late net. Gates are spare kinds; each port names a pin of the release 1.2
+// layout in drop_strobe.pins.
 module drop_strobe (
   input  drop_next_old,
-  input  state_next_0,
-  input  state_next_1,
-  input  state_next_2,
   input  state_qn_0,
   input  state_qn_1,
   input  state_qn_2,
+  input  header_last_qn,
   input  fifo_valid_qn,
   input  fifo_last_qn,
   input  fe_busy_qn,
@@ -25,9 +25,11 @@ module drop_strobe (
   wire discard_last_n;
   wire discard_last;
   wire in_discard;
-  wire next_partial_n;
-  wire next_discard;
-  wire next_discard_n;
+  wire state_1;
+  wire state_2;
+  wire early_end;
+  wire header_or_subframe;
+  wire keep;
 
   // Take the tlast in DISCARD
   NAND2x1 u_active_n (.A(state_qn_1), .B(fe_busy_qn), .Y(active_n));
@@ -37,12 +39,14 @@ module drop_strobe (
   INVx2 u_discard_last_inv (.A(discard_last_n), .Y(discard_last));
   NOR2x1 u_in_discard (.A(state_qn_2), .B(state_qn_0), .Y(in_discard));
 
-  // Hold the old strobe unless the packet goes to DISCARD
-  NAND2x1 u_next_partial (.A(state_next_2), .B(state_next_0), .Y(next_partial_n));
-  NOR2x1 u_next_discard (.A(next_partial_n), .B(state_next_1), .Y(next_discard));
-  INVx2 u_next_discard_inv (.A(next_discard), .Y(next_discard_n));
+  // Find an early count: HEADER without its tlast, SUBFRAME without tlast
+  INVx2 u_state_1 (.A(state_qn_1), .Y(state_1));
+  AO22x1 u_early_end (.A1(state_1), .A2(fifo_last_qn), .B1(state_qn_1), .B2(header_last_qn), .Y(early_end));
+  INVx2 u_state_2 (.A(state_qn_2), .Y(state_2));
+  NOR2x1 u_header_or_subframe (.A(state_qn_0), .B(state_2), .Y(header_or_subframe));
+  NAND2x1 u_keep (.A(header_or_subframe), .B(early_end), .Y(keep));
 
   // Join both
-  AO22x1 u_drop (.A1(drop_next_old), .A2(next_discard_n), .B1(in_discard), .B2(discard_last), .Y(drop_next));
+  AO22x1 u_drop (.A1(drop_next_old), .A2(keep), .B1(in_discard), .B2(discard_last), .Y(drop_next));
 
 endmodule
