@@ -206,3 +206,95 @@ numbered 12 to 15 within that review, apart from rows 12 to 16 above.
        corrected from a count of the reset registers by field, and no RTL
        changes.
      - run record repair-1, section Correction
+
+Release 1.2 review
+==================
+
+The plan for releases 1.2 and 1.2.1, spare cells and a metal-only fix, came
+after two reads. The released RTL was read against the interface and the
+specification, with short directed simulations, and showed no fault in
+ordinary subframes, configuration packets, east back-pressure, packet errors,
+the core reset, a full bank pair or a configuration during a search. It showed
+two faults under ``rst_fe_n`` alone (16 and 17). The plan was then read
+against the statement of work, the released flow and checks, and the notes of
+the sign-off command, which gave four more (18 to 21). These numbers follow
+the release 1.1 review and stand apart from row 16 of the first table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A subframe header with subframe number 12, or a wrong marker, and 40
+       data beats, cut after 20 beats by ``rst_fe_n`` held low for 20
+       cycles, leaves the trailer's drop count at 1. The writer counts a
+       header fault at the header and an overlong subframe at its 8,400th
+       beat, and the FE reset cannot take the count back, while a cut packet
+       must never be counted.
+     - high
+     - Every discarded packet is counted at its ``tlast``, so a cut one never
+       is. The change is in the next-state logic of the writer's drop strobe,
+       a few gates and no register, made as the metal-only ECO of release
+       1.2.1 on spare gates.
+     - bench runs fe_cut_header, fe_cut_overlong and fe_cut_config of the
+       ECO patch (``make test_eco_patch``), run record eco-1
+   * - 17
+     - A one-write configuration whose ``tlast`` the core takes 0.05 to 1.9 ns
+       before ``rst_fe_n`` falls is committed, and so is a whole subframe,
+       while the interface said that an FE reset discards complete packets
+       already taken. The specification times the discard from ``fe_busy``,
+       which reaches the core through its synchronizer.
+     - medium
+     - The interface's Resets table states the window, in cycles of both
+       clocks, in which a packet completed around the fall is still
+       committed. No RTL change.
+     - bench run fe_reset_window
+   * - 18
+     - A spare scan flop with a tied clock stops the placement script's chain
+       sort, and spare flops left out of the chains fail the floorplan and
+       scan check and the gate-level scan simulation, which count every scan
+       flop. A dont_touch spare flop also stops the tree builder.
+     - high
+     - Spare flops hang on their domain's clock port net and stay free of
+       dont_touch, with D, SI and SE tied. Stitching and both checks leave
+       ``spare_*`` out by name and print the count.
+     - run record route-7 (spare count by kind, what each script left out),
+       ``make test_check_floorplan`` (a layout without one cluster)
+   * - 19
+     - With the corrected ``ingest_writer`` in ``rtl/``, make would
+       resynthesize the base and the layout would no longer be release 1.2's.
+       Left out, the ``rtl`` and ``bench`` checks of the main configuration
+       would fail.
+     - high
+     - The RTL and testbench changes are patches in ``eco/`` that make applies
+       to a copy. The ECO has its own sign-off configuration, with the same
+       limits and a ``[frozen]`` table that starts from the rebuilt release
+       1.2 layout, whose DEF must equal the released one by SHA-256.
+     - ``make eco_layout`` (the SHA-256 check of the rebuilt layout), run
+       record eco-1 (the ECO configuration's frozen check)
+   * - 20
+     - Rerouting the changed nets in the full database also moves neighbouring
+       nets and the clock trunks, and a held wire type does not stop it. A
+       moved trunk shifts clock arrivals with hold at +9.5 ps at FF.
+     - medium
+     - The changed nets are routed in a session of their own with every other
+       net held as special wiring, and their wiring is spliced in. A goal of
+       the ECO's configuration bounds ``nets_rerouted``, and the ECO layout is
+       timed in every mode and corner with the clock-trunk report rerun.
+     - run record eco-1 (changed nets, the frozen check's figures, timing
+       before and after), ``make test_eco_splice``
+   * - 21
+     - The draft plan read the worst setup path's 77 ps between launch and
+       capture clock, and the worst hold path's 47 ps, as skew between a
+       lane's gated branches. Both compare a late-derated arrival with an
+       early-derated one, and on the hold path the pessimism removal returns
+       35.7 ps of the 47.
+     - medium
+     - The tree change is dropped from release 1.2. The hold buffers on the
+       worst setup path stay a listed observation.
+     - none
