@@ -78,6 +78,9 @@ run_check gatesim_test make test_gatesim
 run_check early signoff run signoff/griffon_csd.toml --early build/flow/place/place.def --out build/signoff/ci-early
 run_check equivalence make equivalence
 run_check equivalence_test make test_equivalence
+run_check eco_layout make eco_layout
+run_check eco_reach_test make test_eco_reach
+run_check eco_equivalence make eco_equivalence
 run_check handoff make handoff
 run_check handoff_test make test_handoff
 
