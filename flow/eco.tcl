@@ -66,6 +66,58 @@ foreach net [$block getNets] {
 figure clock_drivers_upsized [dict size $upsize]
 figure clock_drivers_at_largest [llength $stuck]
 
+# Find the scan enable drivers to upsize
+# Case analysis holds scan_en, so this flow times none of its nets, while sign-off judges
+# their slew: route-7 left 85.3 ps at SS behind an INVxp33 of the kept tree. Without the
+# case analysis, a tree driver whose load pins reach the aim moves one size up its ladder.
+proc scan_enable_drivers {} {
+    unset_case_analysis [get_ports scan_en]
+    set drivers {}
+    set pending [list [[$::block findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+                continue
+            }
+            set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+        lappend drivers [list $driver $worst]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    return $drivers
+}
+
+set scan_aim [setting eco_scan_enable_slew_aim]
+lappend ladders {INVxp33 INVxp67 INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8} \
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {HB1xp67 BUFx2}
+set scan_kept {}
+set scan_worst 0.0
+foreach entry [scan_enable_drivers] {
+    lassign $entry driver worst
+    set scan_worst [expr {max($scan_worst, $worst)}]
+    if {$driver eq "" || $worst < $scan_aim} {
+        continue
+    }
+    set larger [next_size [[$driver getMaster] getName]]
+    if {$larger eq ""} {
+        puts "eco: scan enable driver [plain_name $driver] is at its largest size, [format %.1f $worst] ps"
+    } else {
+        dict set upsize $driver $larger
+        lappend scan_kept [$driver getName]
+    }
+}
+figure before_scan_enable_worst_slew_ps [format %.1f $scan_worst]
+figure scan_enable_drivers_upsized [llength $scan_kept]
+
 # Upsize them and route their nets again
 global_route -start_incremental
 set touched [dict create]
@@ -80,6 +132,9 @@ dict for {inst larger} $upsize {
     }
 }
 detailed_placement
+foreach name $scan_kept {
+    [$block findInst $name] setDoNotTouch 1
+}
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -120,3 +175,8 @@ save_stage eco 1
 
 # Time the repaired layout
 report_extracted ""
+set scan_worst 0.0
+foreach entry [scan_enable_drivers] {
+    set scan_worst [expr {max($scan_worst, [lindex $entry 1])}]
+}
+figure scan_enable_worst_slew_ps [format %.1f $scan_worst]
