@@ -1,1 +1,1 @@
-aa1c1f9abe3369a0a83c808318ec72910e4d8489c2d95f1d4870026530ee63e7  griffon_csd.def
+43ce6f39666427050a0ad0d4844e50735513aef7239dab98592904d9050085bb  griffon_csd.def
