@@ -191,6 +191,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 140,615
      - 66.8% after the clock tree
+   * - route-8
+     - e282f9f
+     - GDS; release 1.2, six scan enable drivers upsized in the routed ECO
+     - +13.6
+     - 0
+     - +27.1 (SS), +9.7 (FF)
+     - 1 track on 1 edge after the last pass
+     - 0
+     - 140,615
+     - 66.8% after the clock tree
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -216,6 +226,8 @@ views of release 1.1), ``signoff-5.rst`` (clean-checkout sign-off of release
 equivalence steps), ``handoff-8.rst`` (the hand-off views of the route-6
 layout), ``signoff-6.rst`` (clean-checkout sign-off of release 1.1 that
 passed), ``release-4.rst`` (the release run of 1.1), ``route-7.rst`` (the release 1.2
-layout with spare clusters),
+layout with spare clusters), ``signoff-7.rst`` (its clean-checkout sign-off,
+which failed on one scan enable net, and the fix of route-8), ``eco-1.rst``
+(the metal-only ECO of release 1.2.1),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
