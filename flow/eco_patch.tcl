@@ -167,18 +167,73 @@ foreach gate $gates {
     figure spare_used "$name [$inst getName] [format %.1f $distance] um"
 }
 
+# Find the spare gates' mean place by port
+set port_places [dict create]
+foreach gate $gates {
+    lassign $gate cell name connections
+    set box [[dict get $spare_of $name] getBBox]
+    foreach {pin net_name} $connections {
+        dict lappend port_places $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# Find the nearest copy of a net
+# Buffers and pairs of inverters repeat a signal unchanged, so a net behind them carries it
+# too. The copy whose driver stands nearest the gates that read it is taken, so that a
+# register output that starts long paths, such as the core reset, is not loaded with a
+# long wire.
+proc nearest_copy {net places} {
+    set best $net
+    set best_distance inf
+    set pending [list $net 0 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending candidate inverted depth]
+        if {[$candidate getSigType] eq "CLOCK" || $depth > 8} {
+            continue
+        }
+        set distance 0.0
+        foreach iterm [$candidate getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                foreach place $places {
+                    set distance [expr {$distance + abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+                }
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet] $inverted [expr {$depth + 1}]
+            } elseif {[regexp {^INV} $master]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
+            }
+        }
+        if {!$inverted && $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Make the patch's nets
-# An input port is the net on its pin. The output port gets a new net, which the pin moves
-# to; the net that the pin leaves is an input of the patch.
+# An input port is the net on its pin, or its nearest copy behind buffers. The output port
+# gets a new net, which the pin moves to; the net that the pin leaves is an input of the
+# patch, taken as it is.
 set changed [dict create]
 set net_of [dict create]
 dict for {port direction} $ports {
     if {$direction eq "input"} {
-        set net [[dict get $pin_of $port] getNet]
+        set pin [dict get $pin_of $port]
+        set net [$pin getNet]
         if {$net eq "NULL"} {
             puts "Error: pin of port $port has no net"
             exit 1
         }
+        if {[$pin isOutputSignal] && [dict exists $port_places $port]} {
+            set net [nearest_copy $net [dict get $port_places $port]]
+        }
+        puts "eco: port $port takes net [$net getName]"
         dict set net_of $port $net
         dict set changed [$net getName] $net
     }
@@ -212,7 +267,10 @@ foreach gate $gates {
             $iterm disconnect
             dict set changed [$old getName] $old
         }
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $held
         dict set changed [$net getName] $net
     }
     $inst setDoNotTouch 1
