@@ -187,7 +187,7 @@ count every instance of the database (taps and repair buffers included).
      - +13.6
      - 0
      - +27.1 (SS), +9.7 (FF)
-     - 1 track on 1 edge after the last pass
+     - none at global route
      - 0
      - 140,615
      - 66.8% after the clock tree
@@ -197,7 +197,7 @@ count every instance of the database (taps and repair buffers included).
      - +13.6
      - 0
      - +27.1 (SS), +9.7 (FF)
-     - 1 track on 1 edge after the last pass
+     - none at global route
      - 0
      - 140,615
      - 66.8% after the clock tree

@@ -163,9 +163,9 @@ Routed layout
    * - worst clock transition, SS
      - not reported
      - 39.9 ps
-   * - global-route overflow after the last pass
-     - 1 track on 1 edge
-     - 1 track on 1 edge
+   * - global-route overflow, final congestion report
+     - none
+     - none
    * - router markers, wiring faults, antenna violations
      - 0, 0, 0
      - 0, 0, 0
