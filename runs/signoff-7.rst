@@ -36,7 +36,9 @@ repair. The routed wires then took this net past the limit. Route-8 (commit
 e282f9f) repairs it in the routed ECO stage: drivers of the tree whose
 load pins reach 65 ps on the extracted wires, case analysis released, move one
 size up. Six were upsized, and the tree's worst slew at SS by the flow's
-extraction went from 88.5 to 64.6 ps.
+extraction went from 88.5 to 64.6 ps. ``signoff run --only electrical`` on
+route-8 (run ``so_r8_elec``, 4 jobs) then passed 13 of 13, worst slew 72.9 ps
+at SS (``g_lane[3].u_lane._2580_/Y``) and 71.6 ps at FF on a spare tie net.
 
 Figures
 =======
