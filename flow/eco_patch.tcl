@@ -182,7 +182,8 @@ foreach gate $gates {
 # Buffers and pairs of inverters repeat a signal unchanged, so a net behind them carries it
 # too. The copy whose driver stands nearest the gates that read it is taken, so that a
 # register output that starts long paths, such as the core reset, is not loaded with a
-# long wire.
+# long wire. A copy behind a weak cell (xp sizes, hold buffers) is passed over: behind an
+# INVxp67, the FIFO's tlast bit reached 226 ps at SS on the patch's wire.
 proc nearest_copy {net places} {
     set best $net
     set best_distance inf
@@ -208,7 +209,13 @@ proc nearest_copy {net places} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
             }
         }
-        if {!$inverted && $distance < $best_distance} {
+        set weak 0
+        foreach iterm [$candidate getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {xp[0-9]+_|^HB} [[[$iterm getInst] getMaster] getName]]} {
+                set weak 1
+            }
+        }
+        if {!$inverted && !$weak && $distance < $best_distance} {
             set best $candidate
             set best_distance $distance
         }
