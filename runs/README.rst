@@ -201,6 +201,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 140,615
      - 66.8% after the clock tree
+   * - eco-1
+     - 99ca67a
+     - GDS; release 1.2.1, metal-only ECO on route-8 (22 nets)
+     - +18.4 (sign-off, --only slack)
+     - 0
+     - +9.5 (FF, sign-off)
+     - none in the ECO's routing session
+     - 0
+     - 140,615
+     - 66.8%, no cell added or moved
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
