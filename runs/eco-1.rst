@@ -166,9 +166,9 @@ Whole layout
 The clock-trunk report of the ECO layout (``make eco_clock_trunks``) equals
 that of release 1.2: 947 nets, none over 10 um below M6. The project's
 equivalence for the ECO (``make eco_equivalence``) proved the ECO netlist
-equal to the patched copy's (layout step, 4 s, with 12 of the 1,680 spares in
+equal to the patched copy's (layout step, 5 s, with 12 of the 1,680 spares in
 use and the rest stripped) and the copy's netlist equal to the patched RTL
-(RTL step, 15 s). ``make test_eco_reach`` ran the patch step with a reach of
+(RTL step, 20 s). ``make test_eco_reach`` ran the patch step with a reach of
 10 um, and it stopped with "no free spare NAND2x1 within 10 um of
 u_ingest_writer.drop$_SDFF_PP0_ for gate u_active_n".
 
