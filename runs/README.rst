@@ -238,6 +238,7 @@ layout), ``signoff-6.rst`` (clean-checkout sign-off of release 1.1 that
 passed), ``release-4.rst`` (the release run of 1.1), ``route-7.rst`` (the release 1.2
 layout with spare clusters), ``signoff-7.rst`` (its clean-checkout sign-off,
 which failed on one scan enable net, and the fix of route-8), ``eco-1.rst``
-(the metal-only ECO of release 1.2.1),
+(the metal-only ECO of release 1.2.1), ``release-5.rst`` (the release run of
+1.2),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
