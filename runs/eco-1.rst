@@ -186,5 +186,26 @@ stands about 40 um from the cluster, and no copy of its output lies nearer.
 A repeater would take a spare buffer of a cluster near the synchronizer, which
 the patch step does not place yet.
 
+Function of the patched copy
+============================
+
+``make test_eco_patch`` runs the three added runs on the release 1.2 RTL with
+the patched testbench, where exactly ``fe_cut_header`` and
+``fe_cut_overlong`` fail, on the trailer's drop count (5 and 3 where 2 is
+expected), in both simulators, and then all 16 runs on the copy, which pass.
+``signoff run signoff/griffon_csd_eco.toml --only
+lock,design,bench,coverage,mutants`` on the copy (run ``so_eco_function``, 8
+jobs, 4 min): lock, design 14 of 14 and bench 16 of 16 passed, coverage 98.0%
+of lines and 97.0% of branches, mutants 28 of 30 and 20 of 20, with the same
+two survivors as release 1.2. ``signoff lock`` passed with both
+configurations present.
+
+The RTL step of the project's equivalence, run on the release 1.2 netlist
+against the reference of the patched RTL (``make test_equivalence_rtl``),
+ended with no answer (exit 2) after 877 s, where it must find them unequal.
+That test fails and is listed as open; the register-by-register comparison
+of the two synthesized netlists finds the drop strobe as the only difference
+in 5 s.
+
 Not run here: the ECO configuration's whole sign-off run (signoff-8) and its
 release run (release-6), and the hand-off views of the ECO layout.
