@@ -183,8 +183,11 @@ in both modes, worst 85.3 ps at ``spare_core_02_nand2_0/B`` and
 ``hold281962/A``, on the ``fe_busy`` copy, whose 49.9 um net the patch
 lengthened; TT and FF passed. This is open: the ``fe_busy`` synchronizer
 stands about 40 um from the cluster, and no copy of its output lies nearer.
-A repeater would take a spare buffer of a cluster near the synchronizer, which
-the patch step does not place yet.
+A trial that took the copy whose pins pass nearest the cluster, the
+synchronizer's own output (28.8 um), was worse: 94.1 ps at 22 pins (run
+``so_eco_timing5``), because the flop drives it directly; it was not kept. A
+repeater would take a spare buffer of a cluster between the synchronizer and
+the drop register, which the patch step does not place yet.
 
 Function of the patched copy
 ============================
