@@ -442,9 +442,10 @@ The mask set holds ``crs_full[p][v]`` and ``crs_ctrl[p][v]`` for port p (0 to
 
 A bank is released for output when its search has ended and the previous bank
 has been read out of the grid. With ``grid_tready`` high, the first beat of
-its grid packet is on ``grid_*`` within 8 clk_core cycles of the release. From
-the first beat to the last, ``grid_tvalid`` stays high in every cycle,
-whatever ``grid_tready`` does.
+its grid packet is on ``grid_*`` within 8 clk_core cycles of the release, and
+a bank whose search has ended puts its first beat on ``grid_*`` 9 clk_core
+cycles after the previous packet's last beat. From the first beat to the last,
+``grid_tvalid`` stays high in every cycle, whatever ``grid_tready`` does.
 
 
 Report packet
@@ -455,7 +456,8 @@ up to 16 LTE entries, up to 16 NR entries and a trailer with ``rpt_tlast``,
 at most 34 beats. Reports leave in the same subframe order as the grid packets.
 A report is complete in the report buffer before its grid packet starts.
 Beats of one report can be separated by idle cycles, so you should rely on
-their order only.
+their order only. With ``rpt_tready`` high, a report has left ``rpt_*`` before
+the first beat of its grid packet.
 
 Report header
 -------------
@@ -545,7 +547,7 @@ order.
      - NR identity
    * - [51:49]
      - SSB index
-     - best index i, the lowest of those with the greatest metric
+     - best index i, the lowest of those with the greatest ``sat13(M >> 16)``
    * - [48:36]
      - SSB metric
      - best ``sat13(M >> 16)``
@@ -677,8 +679,8 @@ every field had a word of its own:
   identity that is not a multiple of four, or when the eight SSB indices of
   a cell fall into two passes) is written by the later pass after the earlier
   one has written it, so both fields survive.
-* The best-SSB field of a cell ends with the lowest SSB index whose metric is
-  the greatest of the eight, whatever the number of lanes.
+* The best-SSB field of a cell ends with the SSB index that is the lowest of
+  those with the greatest ``sat13(M >> 16)``, whatever the number of lanes.
 * Fields of identities outside the searched range keep values of earlier
   subframes. They are never reported.
 * The report steps read the macros after every write-back of the subframe.
@@ -701,9 +703,9 @@ Drop counter and trailer
 The trailer shows the drop counter when the trailer is written. It counts
 every packet dropped before the subframe's header. While the subframe is
 searched the input keeps running, so the count can also include packets that
-follow the subframe on the stream, up to the second legal subframe header after
-it, which has to wait for this subframe's bank. Which of these drops a trailer
-shows is free.
+follow the subframe on the stream, up to the first legal subframe header after
+the next complete subframe, which has to wait for this subframe's bank. Which
+of these drops a trailer shows is free.
 
 
 Flow control
@@ -714,15 +716,15 @@ West stream
 
 ``in_tready`` is a clk_fe register. It falls when the input FIFO (16 beats)
 has no room, while the FE is in reset, and after a core reset until the core
-is ready again. A subframe header waits at the head of the FIFO until a bank
-is free. The FIFO then fills and ``in_tready`` falls, and the FFT must hold its
-beat. Nothing is lost. Configuration packets need no bank but never overtake a
-waiting header.
+is ready again. Behind a subframe header that waits for a bank, the block
+takes 17 more beats (16 in the FIFO and one in its output register) before
+``in_tready`` falls, and the FFT must then hold its beat. Nothing is lost.
+Configuration packets need no bank but never overtake a waiting header.
 
 The block takes a subframe in 8,401 clk_fe cycles (17.09 us) when ``in_tvalid``
 stays high. In the worst case, with an SSB in every subframe and 19 lanes, a
-search takes up to 135,680 clk_core cycles (100.5 us), so a sustained stream
-of subframes faster than one every 100.5 us is held back by ``in_tready``. Eight
+search takes up to 136,098 clk_core cycles (100.8 us), so a sustained stream
+of subframes faster than one every 100.8 us is held back by ``in_tready``. Eight
 subframes a millisecond, evenly spaced at 125 us, never wait for a bank while
 both east streams keep up.
 
@@ -852,6 +854,8 @@ follows from the clk_fe edge that transferred its ``tlast``:
 
 At the nominal clocks a clk_fe cycle is 2.75 clk_core cycles, so every packet
 whose ``tlast`` is transferred into an empty FIFO before the fall is committed.
+A faulty packet of one beat is counted one clk_core cycle after it is taken, so
+one transferred in the last clk_fe cycle before the fall can go uncounted.
 A complete packet can be discarded when beats wait ahead of it in the FIFO
 (behind a subframe header that waits for a bank, for example), or when a clk_fe
 cycle is shorter than two clk_core cycles.
@@ -909,5 +913,6 @@ counted again.
 
 A packet with several faults counts once. A subframe with a legal header takes
 a bank before its length is known, so it may wait for a bank even if it turns
-out to be short. A packet that a reset cuts before the writer takes its
-``tlast`` is not a packet error and is not counted.
+out to be short. A packet that a reset reaches before the writer counts it (at
+its ``tlast``, or one clk_core cycle later for a packet of one beat) is not
+counted.

@@ -190,6 +190,24 @@ lanes swap in the seeds of the next pass. An LTE pass is thus at most 3,700
 cycles and an NR pass at most ``20*max(24, NUM_LANES) + 100`` cycles. The gap
 is sized in the section Elimination loop.
 
+The seeds of a further pass of a kind are made while the pass before it runs.
+The first pass of a kind has no pass before it, so it waits for its set-up:
+
+* The first LTE pass waits for six seed words a lane, which the seed engine
+  makes one a cycle from the search's first step (``SEARCH_OPEN``) on: 6
+  cycles a lane.
+* The first SSB-index pass waits for the DMRS seeds, which are made one lane at
+  a time (three stages and 13 DMRS steps) once the last NR cell pass has been
+  written back: 16 cycles a lane, which lengthen the gap after that pass.
+* The first NR cell pass waits for six seed words a lane (6 cycles a lane), and
+  before them for the SSS generator to walk one identity a cycle to
+  ``nr_first``: from where the last NR search of any carrier left it (the first
+  identity of its last pass plus NUM_LANES), or from 0 after one cycle when
+  ``nr_first`` lies below that point, up to 1,008 cycles. With LTE on, the walk
+  and the seeds run during the last LTE pass and hide in it. With LTE off they
+  start in ``SEARCH_OPEN``, so the time of a search with LTE off depends on the
+  NR range of the last NR search.
+
 Cycle budget
 ------------
 
@@ -228,21 +246,30 @@ cycles for all of it.
      - 7 x 580 = 4,060
      - 4 x 740 = 2,960
      - 4 x 820 = 3,280
+   * - Set-up of the first LTE and SSB-index passes, 6 + 16 = 22 cycles a
+       lane
+     - 22 x 16 = 352
+     - 22 x 19 = 418
+     - 22 x 32 = 704
+     - 22 x 36 = 792
    * - Report work
      - 400
      - 400
      - 400
      - 400
    * - Total, worst case
-     - 159,980
-     - 135,680
-     - 86,240
-     - 78,440
+     - 160,332
+     - 136,098
+     - 86,944
+     - 79,232
    * - Margin to 168,750
-     - 8,770 (5.2%)
-     - 33,070 (19.6%)
-     - 82,510 (48.9%)
-     - 90,310 (53.5%)
+     - 8,418 (5.0%)
+     - 32,652 (19.3%)
+     - 81,806 (48.5%)
+     - 89,518 (53.0%)
+
+A search with LTE off adds at most the 1,008 cycles of the SSS walk to the
+set-up and saves every LTE pass, so it stays below these totals.
 
 Ingest and drain overlap the search of the other bank. At the full FE rate a
 subframe of 8,401 beats takes 8,401 x 2.0345 ns = 17.09 us, or 23,074 clk_core
@@ -310,8 +337,9 @@ The x1 sequence does not depend on the identity, so it is generated once and
 broadcast with the REs. For the LTE CRS each lane keeps an x2 state for each
 pilot symbol and advances it by four steps an RB. The seed engine in
 ``search_ctrl`` computes each lane's starting states for the next pass (the
-1600-step advance is a fixed GF(2) matrix) while the current pass runs, and
-shifts them into shadow registers in the lanes.
+1600-step advance is a fixed GF(2) matrix) while the current pass runs, or
+before the first pass of a kind (section Pass schedule), and shifts them into
+shadow registers in the lanes.
 
 LTE cell-specific reference signals
 -----------------------------------
@@ -493,8 +521,8 @@ the whole word.
      - NR
      - 252 + (c div 4)
      - field ``f = c mod 4`` at [16f+15:16f], ``{i[2:0], sat13(M >> 16)}``,
-       written when i = 0 or when the new metric is greater than the stored
-       one (the first maximum wins)
+       written when i = 0 or when the new ``sat13(M >> 16)`` is greater than
+       the stored one (the first maximum wins)
 
 History and LTE report step
 ---------------------------
