@@ -442,10 +442,11 @@ The mask set holds ``crs_full[p][v]`` and ``crs_ctrl[p][v]`` for port p (0 to
 
 A bank is released for output when its search has ended and the previous bank
 has been read out of the grid. With ``grid_tready`` high, the first beat of
-its grid packet is on ``grid_*`` within 8 clk_core cycles of the release, and
-a bank whose search has ended puts its first beat on ``grid_*`` 9 clk_core
-cycles after the previous packet's last beat. From the first beat to the last,
-``grid_tvalid`` stays high in every cycle, whatever ``grid_tready`` does.
+its grid packet is on ``grid_*`` within 8 clk_core cycles of the release. With
+``grid_tready`` high, a bank whose search has ended puts its first beat on
+``grid_*`` 9 clk_core cycles after the previous packet's last beat. From the
+first beat to the last, ``grid_tvalid`` stays high in every cycle, whatever
+``grid_tready`` does.
 
 
 Report packet
