@@ -33,6 +33,10 @@ files = ["tb/ready_source.sv", "tb/stream_monitor.sv", "tb/griffon_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=fe_reset_window +seed=7 +fe_period_ns=0.8"]
 
+# power and static drop at the specification's corner (SS, 0.63 V, 100 C)
+[power]
+corner = "SS"
+
 # scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
@@ -91,7 +95,7 @@ output_ns = [0.0, 1.0]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fe_ingress.core_ready", "u_fe_ingress.fe_busy", "u_fe_ingress.fifo.read_gray", "u_fe_ingress.fifo.write_gray"]
-reason = "two-stage synchronizers of the core handshake and of the FIFO's Gray pointers"
+reason = "three-flop sync_cell synchronizers of the core handshake and of the FIFO's Gray pointers"
 
 [[crossing]]
 scheme = "qualified"
