@@ -461,18 +461,21 @@ test_port_clocks: $(PORT_CLOCKS_DB)
 	  test $$status -eq 1 && grep -q '^port_clocks: FAIL, 1 of .* rpt_data registers' $(CHECKS)/port_clocks_late/port_clocks.log
 
 # Sign-off
-# Rebuilds what is out of date through the GDS, runs the project's own checks, then the
-# sign-off command with every check. The command runs even when an own check fails, and
-# the target fails if either did. SIGNOFF_ARGS passes options such as --record or -j.
+# Rebuilds what is out of date through the GDS of release 1.2 and of its metal-only ECO,
+# release 1.2.1, runs the project's own checks of both, then the sign-off command with every
+# check on each configuration. Every step runs even when one before it fails, and the target
+# fails if any did. SIGNOFF_ARGS passes options such as --record or -j.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = test_grade check_floorplan test_check_floorplan check_routed test_check_routed check_clock_trunks test_clock_trunks \
   check_slvt test_slvt check_port_clocks test_port_clocks gatesim test_gatesim equivalence test_equivalence bench_added
+ECO_OWN_CHECKS = test_eco_patch test_eco_reach test_eco_splice test_eco_check eco_clock_trunks eco_equivalence
 
 .PHONY: signoff
-signoff: final
+signoff: final eco_layout
 	@status=0; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_OWN_CHECKS) || status=1; \
 	signoff run signoff/$(design).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Metal-only ECO stage of release 1.2.1
@@ -510,7 +513,7 @@ $(ECO)/final/$(design).def: $(ECO)/patch/patched.def flow/eco_route.tcl scripts/
 	@mkdir -p $(@D)
 	cp $(ECO)/route/$(design).def $@
 
-$(ECO)/final/$(design).v: $(ECO)/final/$(design).def flow/eco_final.tcl
+$(ECO)/final/$(design).v $(ECO)/final/$(design).odb &: $(ECO)/final/$(design).def flow/eco_final.tcl
 	@$(layout_env) FLOW_IN=$< FLOW_OUT=$(@D) \
 	  $(call run_layout,flow/eco_final.tcl,$(@D)/eco_final.log,$(eco_threads)) > /dev/null
 	@grep -E '^(final|Error|\[ERROR)' $(@D)/eco_final.log || true

@@ -1,4 +1,4 @@
-# Netlist of a metal-only ECO's layout
+# Netlist and database of a metal-only ECO's layout
 
 source [file join [file dirname [info script]] common.tcl]
 foreach lef $::env(FLOW_LEFS) {
@@ -26,3 +26,4 @@ dict for {name count} $counts {
     figure $name $count
 }
 write_verilog $out/[setting design].v
+write_db $out/[setting design].odb
