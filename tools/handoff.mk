@@ -1,8 +1,10 @@
 # Hand-off views
-# Included by the Makefile. Every view is built from the final routed layout into
-# build/handoff/, then read back in an open tool.
+# Included by the Makefile. Every view is built from the delivered layout, release 1.2.1 of
+# the metal-only ECO, into build/handoff/, then read back in an open tool.
 
 HANDOFF = build/handoff
+HANDOFF_LAYOUT = $(ECO)/final
+HANDOFF_DB = $(HANDOFF_LAYOUT)/$(design).odb
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = SS TT FF
 handoff_threads = 4
@@ -27,14 +29,14 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
 
 # GDS
-$(HANDOFF)/$(design).gds: $(FLOW)/final/$(design).gds
+$(HANDOFF)/$(design).gds: $(HANDOFF_LAYOUT)/$(design).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics
 # Extraction is a step of the sign-off command, so the open tool that it runs makes the
 # SPEF, from the final DEF, as it does.
-$(HANDOFF)/$(design).spef: $(FLOW)/final/$(design).def scripts/handoff_spef.tcl
+$(HANDOFF)/$(design).spef: $(HANDOFF_LAYOUT)/$(design).def scripts/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_LEFS='$(LEFS)' HANDOFF_DEF=$< HANDOFF_RULES=$(PLATFORM)/rcx_patterns.rules HANDOFF_SPEF=$@ \
 	  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 \
@@ -43,7 +45,7 @@ $(HANDOFF)/$(design).spef: $(FLOW)/final/$(design).def scripts/handoff_spef.tcl
 # Abstract, straps and netlists
 $(HANDOFF_WORK)/layout/abstract.lef $(HANDOFF_WORK)/layout/straps.tsv \
 $(HANDOFF_WORK)/layout/$(design).v $(HANDOFF_WORK)/layout/$(design).pg.v &: \
-  $(FLOW)/eco/eco.odb flow/handoff.tcl flow/common.tcl
+  $(HANDOFF_DB) flow/handoff.tcl flow/common.tcl
 	@mkdir -p $(@D)
 	@$(layout_env) FLOW_IN=$< $(call run_layout,flow/handoff.tcl,$(@D)/handoff.log,$(handoff_threads)) > /dev/null \
 	  || { tail -20 $(@D)/handoff.log; exit 1; }
@@ -65,7 +67,7 @@ $(HANDOFF_WORK)/sdc_model/func.sdc: $(CONSTRAINTS) scripts/handoff_sdc.py
 $(HANDOFF_WORK)/sdc_compare/func.sdc: $(CONSTRAINTS) scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py variant --drop set_driving_cell set_input_delay set_output_delay --output $(@D)
 
-$(HANDOFF_WORK)/pins_%/reference_pins.tsv: $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef flow/handoff_pins.tcl $(CONSTRAINTS)
+$(HANDOFF_WORK)/pins_%/reference_pins.tsv: $(HANDOFF_DB) $(HANDOFF)/$(design).spef flow/handoff_pins.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	@$(layout_env) FLOW_IN=$< FLOW_SDC=constraints/$*.sdc HANDOFF_SPEF=$(HANDOFF)/$(design).spef \
 	  $(call run_layout,flow/handoff_pins.tcl,$(@D)/pins.log,$(handoff_threads)) > /dev/null \
@@ -80,7 +82,7 @@ HANDOFF_MODEL_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach file,raw.lib
 .SECONDARY: $(HANDOFF_MODEL_FILES)
 
 $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/model_%/arrivals.tsv $(HANDOFF_WORK)/model_%/checks.tsv &: \
-  $(FLOW)/eco/eco.odb $(HANDOFF)/$(design).spef $(HANDOFF_WORK)/sdc_model/func.sdc flow/handoff_model.tcl $(handoff_hooks)
+  $(HANDOFF_DB) $(HANDOFF)/$(design).spef $(HANDOFF_WORK)/sdc_model/func.sdc flow/handoff_model.tcl $(handoff_hooks)
 	@mkdir -p $(@D)
 	@$(layout_env) FLOW_IN=$< FLOW_LIBS='$(call corner_libs,$*)' FLOW_SDC=$(HANDOFF_WORK)/sdc_model/func.sdc \
 	  FLOW_LAYOUT_HOOKS=$(handoff_hooks) HANDOFF_SPEF=$(HANDOFF)/$(design).spef HANDOFF_CORNER=$* \
@@ -98,7 +100,7 @@ $(HANDOFF)/$(design)_%.lib: $(HANDOFF_WORK)/model_%/raw.lib $(HANDOFF_WORK)/mode
 # Read the views back
 $(HANDOFF_WORK)/check_layout.log: $(HANDOFF)/$(design).lef $(HANDOFF)/$(design).gds scripts/check_handoff_layout.py
 	python3 scripts/check_handoff_layout.py --lef $< --tech-lef $(TECH_LEF) --gds $(HANDOFF)/$(design).gds \
-	  --def $(FLOW)/final/$(design).def > $@.run 2>&1; status=$$?; cat $@.run; test $$status -eq 0 && mv $@.run $@
+	  --def $(HANDOFF_LAYOUT)/$(design).def > $@.run 2>&1; status=$$?; cat $@.run; test $$status -eq 0 && mv $@.run $@
 
 $(HANDOFF_WORK)/check_netlist.log: $(HANDOFF)/$(design).pg.v scripts/check_handoff_netlist.tcl
 	HANDOFF_LEFS='$(LEFS)' HANDOFF_NETLIST=$< HANDOFF_TOP=$(design) \
