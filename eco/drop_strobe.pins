@@ -8,5 +8,4 @@ state_qn_2      u_ingest_writer.state[2]$_SDFFE_PP0P_      QN
 header_last_qn  u_ingest_writer.header_last$_DFFE_PP_      QN
 fifo_valid_qn   u_fe_ingress.fifo.read_valid$_SDFFE_PP0P_  QN
 fifo_last_qn    u_fe_ingress.fifo.read_data[64]$_DFFE_PP_  QN
-fe_busy_qn      u_fe_ingress.fe_busy_sync.stage3$_DFF_P_   QN
-rst_core_qn     u_core_reset.stages[2]$_DFF_PP0_           QN
+busy_or_reset   _6938_                                     Y

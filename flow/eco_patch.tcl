@@ -116,15 +116,27 @@ puts "eco: [llength $clusters] spare clusters within $reach um"
 
 # Assign a spare to every gate
 # The nearest cluster that holds every kind the patch needs serves alone; otherwise each
-# gate takes the nearest free spare of its kind.
-proc take_spare {cluster cell} {
+# gate takes the nearest free spare of its kind. Within a cluster, the gates that read or
+# drive layout pins go first, each to the free spare of its kind nearest those pins, so
+# that the wires from the registers stay short.
+proc take_spare {cluster cell anchor} {
+    set best -1
+    set best_distance inf
     set list [dict get $::free $cluster]
-    set index [lsearch -glob -index 0 $list "${cell}_*"]
-    if {$index < 0} {
+    foreach index [lsearch -all -glob -index 0 $list "${cell}_*"] {
+        set box [[lindex $list $index 1] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $anchor 0]) \
+            + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $anchor 1])}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
         return ""
     }
-    dict set ::free $cluster [lreplace $list $index $index]
-    return [lindex $list $index 1]
+    dict set ::free $cluster [lreplace $list $best $best]
+    return [lindex $list $best 1]
 }
 set needed [dict create]
 foreach gate $gates {
@@ -145,13 +157,32 @@ foreach entry $clusters {
         break
     }
 }
-set spare_of [dict create]
+set ordered {}
 foreach gate $gates {
+    lassign $gate cell name connections
+    set points {}
+    foreach {pin net_name} $connections {
+        if {[dict exists $pin_of $net_name]} {
+            set box [[[dict get $pin_of $net_name] getInst] getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $points]} {
+        set anchor [list [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    } else {
+        set anchor [list [expr {$target_x * $dbu}] [expr {$target_y * $dbu}]]
+    }
+    lappend ordered [list [llength $points] $gate $anchor]
+}
+set spare_of [dict create]
+foreach entry [lsort -integer -decreasing -index 0 $ordered] {
+    lassign $entry count gate anchor
     lassign $gate cell name
     set order [expr {$home ne "" ? [list $home] : [lmap entry $clusters {lindex $entry 0}]}]
     set inst ""
     foreach cluster $order {
-        set inst [take_spare $cluster $cell]
+        set inst [take_spare $cluster $cell $anchor]
         if {$inst ne ""} {
             break
         }
@@ -161,10 +192,13 @@ foreach gate $gates {
         exit 1
     }
     dict set spare_of $name $inst
-    set box [$inst getBBox]
+}
+foreach gate $gates {
+    set name [lindex $gate 1]
+    set box [[dict get $spare_of $name] getBBox]
     set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $target_x, \
         ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $target_y)}]
-    figure spare_used "$name [$inst getName] [format %.1f $distance] um"
+    figure spare_used "$name [[dict get $spare_of $name] getName] [format %.1f $distance] um"
 }
 
 # Find the spare gates' mean place by port
@@ -180,10 +214,11 @@ foreach gate $gates {
 
 # Find the nearest copy of a net
 # Buffers and pairs of inverters repeat a signal unchanged, so a net behind them carries it
-# too. The copy whose driver stands nearest the gates that read it is taken, so that a
-# register output that starts long paths, such as the core reset, is not loaded with a
-# long wire. A copy behind a weak cell (xp sizes, hold buffers) is passed over: behind an
-# INVxp67, the FIFO's tlast bit reached 226 ps at SS on the patch's wire.
+# too. The copy whose pins stand nearest the gates that read it is taken, since that adds
+# the least wire to a driver that already has its loads: at SS the 75 ps slew limit leaves
+# room for little more than 20 um on a small buffer. A copy behind a weak cell (xp sizes,
+# hold buffers) is passed over: behind an INVxp67, the FIFO's tlast bit reached 226 ps at
+# SS on the patch's wire.
 proc nearest_copy {net places} {
     set best $net
     set best_distance inf
@@ -193,21 +228,27 @@ proc nearest_copy {net places} {
         if {[$candidate getSigType] eq "CLOCK" || $depth > 8} {
             continue
         }
-        set distance 0.0
+        set pin_places {}
         foreach iterm [$candidate getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
+            set box [[$iterm getInst] getBBox]
+            lappend pin_places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             if {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                foreach place $places {
-                    set distance [expr {$distance + abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-                }
+                continue
             } elseif {[regexp {^(BUF|HB)} $master]} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet] $inverted [expr {$depth + 1}]
             } elseif {[regexp {^INV} $master]} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
             }
+        }
+        set distance 0.0
+        foreach place $places {
+            set nearest inf
+            foreach pin_place $pin_places {
+                set nearest [expr {min($nearest, abs([lindex $pin_place 0] - [lindex $place 0]) \
+                    + abs([lindex $pin_place 1] - [lindex $place 1]))}]
+            }
+            set distance [expr {$distance + $nearest}]
         }
         set weak 0
         foreach iterm [$candidate getITerms] {

@@ -147,8 +147,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the 22 nets that the drop strobe patch changes: the outputs of its ten spare gates, the
-# register's new and old D nets, the ten signals that it taps and the cluster's low tie
+# the 21 nets that the drop strobe patch changes: the outputs of its twelve spare gates, the
+# register's old D net, the seven signals that it taps and the cluster's low tie
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 21
