@@ -181,7 +181,9 @@ modes at SS, TT and FF, with clk_core setup +18.4 ps at SS and hold +9.5 ps at
 FF, as in release 1.2. Electrical failed 11 of 13: 21 pins over 75 ps at SS
 in both modes, worst 85.3 ps at ``spare_core_02_nand2_0/B`` and
 ``hold281962/A``, on the ``fe_busy`` copy, whose 49.9 um net the patch
-lengthened; TT and FF passed. This is open: the ``fe_busy`` synchronizer
+lengthened; TT and FF passed. (Correction, from the record of run eco-2:
+the 21 pins lie on three tapped nets, 3 on the ``fe_busy`` copy, 13 on the
+``state[1]`` copy and 5 on the FIFO's ``read_valid``.) This is open: the ``fe_busy`` synchronizer
 stands about 40 um from the cluster, and no copy of its output lies nearer.
 A trial that took the copy whose pins pass nearest the cluster, the
 synchronizer's own output (28.8 um), was worse: 94.1 ps at 22 pins (run
