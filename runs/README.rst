@@ -211,6 +211,16 @@ count every instance of the database (taps and repair buffers included).
      - 0
      - 140,615
      - 66.8%, no cell added or moved
+   * - eco-2
+     - 31d88e4
+     - GDS; release 1.2.1, the patch again on route-8 (21 nets), within the slew limit
+     - +110.0 at the drop register (flow's timer)
+     - 0
+     - +42.6 (FF) at the drop register
+     - none in the ECO's routing session
+     - 0
+     - 140,615
+     - 66.8%, no cell added or moved
 
 The records are in this folder: ``synth-lanes.rst``, ``place-1.rst``,
 ``place-2.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``signoff-1.rst``,
@@ -239,6 +249,6 @@ passed), ``release-4.rst`` (the release run of 1.1), ``route-7.rst`` (the releas
 layout with spare clusters), ``signoff-7.rst`` (its clean-checkout sign-off,
 which failed on one scan enable net, and the fix of route-8), ``eco-1.rst``
 (the metal-only ECO of release 1.2.1), ``release-5.rst`` (the release run of
-1.2),
+1.2), ``eco-2.rst`` (the ECO again, within the slew limit at SS),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.

@@ -11,9 +11,11 @@ Cause
 
 The ECO configuration's electrical check on eco-1 (run ``so_eco_timing3``)
 failed at SS on 21 pins. The record of eco-1 put all of them on the
-``fe_busy`` copy; the command's ``max_slew`` report names three nets, each of
-which the patch lengthened by about 28 um, from the registers at x = 257 um
-to cluster ``spare_core_02`` at x = 281 to 288 um:
+``fe_busy`` copy. The command's ``max_slew`` report of the same layout, built
+again at commit bc293b9 in run ``so_make_signoff_before`` (record of run
+signoff-8), names three nets, each of which the patch lengthened by about
+28 um, from the registers at x = 257 um to cluster ``spare_core_02`` at x =
+281 to 288 um:
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +31,11 @@ to cluster ``spare_core_02`` at x = 281 to 288 um:
    * - ``net277287``, copy of ``state[1]``
      - BUFx2 (SLVT), 39.8 um, 13 pins
      - 13
-     - about 84 ps
+     - 83.1 ps
    * - ``_4858_``, the FIFO's ``read_valid``
      - SDFHx2 (LVT) output, 32.6 um
      - 5
-     - about 77 ps
+     - 76.9 ps
 
 No cluster lies nearer these registers than 24 um, and the patch may not add
 a cell, so each tap has to be a net whose driver can take the wire. Two trials
