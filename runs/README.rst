@@ -213,7 +213,7 @@ count every instance of the database (taps and repair buffers included).
      - 66.8%, no cell added or moved
    * - eco-2
      - 31d88e4
-     - GDS; release 1.2.1, the patch again on route-8 (21 nets), within the slew limit
+     - GDS; release 1.2.1, the patch again on route-8 (21 nets), signed off by signoff-8
      - +110.0 at the drop register (flow's timer)
      - 0
      - +42.6 (FF) at the drop register
@@ -250,5 +250,7 @@ layout with spare clusters), ``signoff-7.rst`` (its clean-checkout sign-off,
 which failed on one scan enable net, and the fix of route-8), ``eco-1.rst``
 (the metal-only ECO of release 1.2.1), ``release-5.rst`` (the release run of
 1.2), ``eco-2.rst`` (the ECO again, within the slew limit at SS),
+``signoff-8.rst`` (clean-checkout sign-off of releases 1.2 and 1.2.1 in one
+``make signoff``, with power and IR drop at SS),
 ``grade.rst`` (grade report) and ``clock-trunks.rst``
 (clock trunk layers). The sign-off command writes its own figures to ``signoff.csv``.
