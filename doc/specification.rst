@@ -1252,9 +1252,11 @@ Power
 Signals use M1 to M7. The power grid uses M8 and M9 straps over the M1 and M2
 rails, joined by via stacks, and reaches the macros' M4 supply pins by via
 stacks from M9. Static IR drop is at most 2.5% a rail, that is 15.75 mV at
-0.63 V. The analysis takes 4.0 mW for each grid macro and 2.5 mW for each
-metric macro at full access, 18 x 4.0 + 6 x 2.5 = 87 mW for the macros. The
-block is one level, so the whole budget belongs to it.
+0.63 V, and it is judged at SS (0.63 V, 100 C) with the workload's power. The
+analysis takes 4.0 mW for each grid macro and 2.5 mW for each metric macro at
+full access, 18 x 4.0 + 6 x 2.5 = 87 mW for the macros, as fixed power, which
+draws about 11% more current at 0.63 V than at 0.70 V. The block is one level,
+so the whole budget belongs to it.
 
 Spare cells
 -----------
