@@ -242,7 +242,7 @@ the release 1.1 review and stand apart from row 16 of the first table.
        a few gates and no register, made as the metal-only ECO of release
        1.2.1 on spare gates.
      - bench runs fe_cut_header, fe_cut_overlong and fe_cut_config of the
-       ECO patch (``make test_eco_patch``), run record eco-1
+       ECO patch (``make test_eco_patch``), run records eco-1 and eco-2
    * - 17
      - A one-write configuration whose ``tlast`` the core takes 0.05 to 1.9 ns
        before ``rst_fe_n`` falls is committed, and so is a whole subframe,
@@ -276,7 +276,7 @@ the release 1.1 review and stand apart from row 16 of the first table.
        limits and a ``[frozen]`` table that starts from the rebuilt release
        1.2 layout, whose DEF must equal the released one by SHA-256.
      - ``make eco_layout`` (the SHA-256 check of the rebuilt layout), run
-       record eco-1 (the ECO configuration's frozen check)
+       records eco-2 and signoff-8 (the ECO configuration's frozen check)
    * - 20
      - Rerouting the changed nets in the full database also moves neighbouring
        nets and the clock trunks, and a held wire type does not stop it. A
@@ -286,8 +286,8 @@ the release 1.1 review and stand apart from row 16 of the first table.
        net held as special wiring, and their wiring is spliced in. A goal of
        the ECO's configuration bounds ``nets_rerouted``, and the ECO layout is
        timed in every mode and corner with the clock-trunk report rerun.
-     - run record eco-1 (changed nets, the frozen check's figures, timing
-       before and after), ``make test_eco_splice``
+     - run records eco-1 and eco-2 (changed nets, the frozen check's
+       figures, timing before and after), signoff-8, ``make test_eco_splice``
    * - 21
      - The draft plan read the worst setup path's 77 ps between launch and
        capture clock, and the worst hold path's 47 ps, as skew between a

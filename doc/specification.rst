@@ -1340,7 +1340,10 @@ ECO is made this way:
    kinds whose inputs are pins of the held layout (``eco/drop_strobe.v``
    and its pin list in release 1.2.1). A script maps each gate onto a free
    spare of its kind within reach of the changed register, reconnecting pins
-   only. Logic that the fix leaves without a load stays placed.
+   only. Each input takes the copy of its signal whose pins lie nearest the
+   spare gates, because at SS a small driver takes little more than 20 um of
+   new wire within the 75 ps slew limit. Logic that the fix leaves without a
+   load stays placed.
 #. The changed nets are routed in a session of their own, with every other
    net held as special wiring with exactly its shapes, and their wiring is
    spliced into the patched layout. The rest of the DEF stays byte for byte.
