@@ -38,7 +38,8 @@ and the interface. A bench run is a run of the top-level testbench.
        171,080 cycles against 168,750.
      - high
      - NR slots shrink to max(24, NUM_LANES) cycles. The worst case at 16
-       lanes is now 159,980 cycles, report work included.
+       lanes is now 160,332 cycles, set-up and report work included
+       (159,980 by the cycle model, which leaves the set-up out).
      - the model's cycle count at 16 lanes for the worst case, bench run
        workload for the measured figure at 19 lanes
    * - 4
